@@ -1,0 +1,19 @@
+// ============================================================================
+// stm_clock_gate.sv           Latch-based clock gate cell wrapper
+// ============================================================================
+module stm_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_mode,
+  output logic gated_clk
+);
+
+  // Opens in test mode so that every register behind it shifts
+  sg13g2_slgcp_1 u_cell (
+    .CLK  (clk),
+    .GATE (enable),
+    .SCE  (test_mode),
+    .GCLK (gated_clk)
+  );
+
+endmodule
