@@ -220,7 +220,7 @@ fill_right_column in    10    its column, 0 to 639
 fill_right_data   in    64    its stack
 cm_req_valid      out   1     coarse-map read request
 cm_req_addr       out   9     word of bank k
-cm_resp_valid     in    1     response, five cycles after the request
+cm_resp_valid     in    1     response, four cycles after cm_req_valid
 cm_resp_data      in    64    coarse-map word
 res_valid         out   1     a result
 res_data          out   16    {disparity[10:0], confidence[4:0]}
@@ -229,6 +229,10 @@ bist_start        in    1     one-cycle pulse: start the slice's BIST
 bist_done         out   1     the slice's BIST has ended (held until next start)
 bist_fail         out   1     a compare failed (held until next start)
 ================= ===== ===== ===================================================
+
+A coarse-map fetch takes five cycles from the slice's request register to
+its response register (specification, section 3.5), so cm_resp_valid
+follows cm_req_valid at the ports by four cycles without contention.
 
 The distributor sends a row to a slice only while the slice has a free
 buffer. It counts the rows whose first pixel it has sent to slice k, the

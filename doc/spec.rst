@@ -2,9 +2,9 @@
 .. spec.rst                    frydek-stm block specification
 .. ===========================================================================
 
-#############################
+##############################
 frydek-stm block specification
-#############################
+##############################
 
 1 Design
 ========
@@ -300,14 +300,14 @@ next to the pin row. Read data is valid two cycles after the access cycle. It
 keeps A_MEN and A_BIST_MEN low one cycle before and one cycle after each
 change of A_BIST_EN, as the macro's datasheet requires.
 
-================================ ======= ===== ==================================
-instance                         macro   count use
-================================ ======= ===== ==================================
-u_slice*/u_buf0, u_buf1          512x64  8     ping-pong row buffers of a slice
-u_pyr_sum_left, u_pyr_sum_right  512x64  2     running 4x4 sums
-u_coarse_row_{left,right}_{lo,hi} 256x32 4     finished coarse row, shots 0-3, 4-7
-u_cmap_bank0..3                  512x64  4     coarse map
-================================ ======= ===== ==================================
+================================== ======= ===== ================================
+instance                           macro   count use
+================================== ======= ===== ================================
+u_slice*/u_buf0, u_buf1            512x64  8     ping-pong row buffers of a slice
+u_pyr_sum_left, u_pyr_sum_right    512x64  2     running 4x4 sums
+u_coarse_row_{left,right}_{lo,hi}  256x32  4     finished coarse row, shots 0-3, 4-7
+u_cmap_bank0..3                    512x64  4     coarse map
+================================== ======= ===== ================================
 
 A row buffer holds one row of its slice: the 160 left stacks of its columns
 and the right stacks of columns 160 k - 127 to 160 k + 159 that exist (160 for
@@ -332,3 +332,328 @@ MBIST_STATUS.REFUSED is set. Each engine reports done and fail, and the TAP
 reads them as MBIST_STATUS.
 
 The row buffers and the coarse map hold no valid data after a BIST run.
+
+7 Floorplan
+===========
+
+7.1 Die and regions
+-------------------
+
+The block is a 2:1 rectangle with its origin at the south-west corner. The
+first cut is 3520 x 1760 um, and the core lies 10 um inside the die edge. The
+slice outline is sized by the trial synthesis of the slice at a starting
+utilization of 63% of its free area, and the die follows from the slice row
+and the regions of the top. The regions of the first cut are listed below from
+south to north.
+
+========== ============ ======================================================
+region     y (um)       content
+========== ============ ======================================================
+slice row  10 to 1090   u_slice0 to u_slice3, 860 x 1080 um each, at
+                        x = 10 + 880 k with 20 um between slices
+band 2     1090 to 1225 distributor, coarse-map arbiter and wrappers,
+                        collector, registers, TAP, MBIST control
+tier 2     1225 to 1420 u_cmap_bank0 to u_cmap_bank3, bank k centred over
+                        slice k
+band 1     1420 to 1555 input registers, pyramid builder, coarse matcher
+tier 1     1555 to 1750 coarse rows, running sums and the stream pin corridor
+========== ============ ======================================================
+
+Tier 1 holds, from the west, u_coarse_row_left_lo, u_coarse_row_left_hi,
+u_pyr_sum_left, the stream pin corridor, u_pyr_sum_right,
+u_coarse_row_right_lo and u_coarse_row_right_hi. Its macros are flush with the
+north edge of the core. A tier is 195 um high, which is the macro height of
+191.34 um plus a halo on the pin side. Every top macro is placed in R0 with its
+pin row facing south, towards the band that uses it.
+
+7.2 Slice
+---------
+
+The two row buffers of a slice sit at its south edge as a facing pair. u_buf0
+is placed at the bottom in MX and u_buf1 above it in R0, so that both pin rows
+face a 120 um channel between the macros. The channel holds both wrappers, the
+read multiplexer and the MBIST engine of the slice. No room is kept in it for
+hold buffers, because the macros are clocked early (section 4.4). The channel
+reaches the logic region through the gaps beside u_buf1. The window is placed
+at the centre of the logic region with the lanes around it, and the slice
+ports run along the north edge of the slice.
+
+7.3 Pins
+--------
+
+The pins of the block are placed on two edges.
+
+====== ============================ ============================================
+edge   span                         pins
+====== ============================ ============================================
+north  corridor about 140 um wide   clk, rst_n, s_axis_left_*, s_axis_right_*,
+       at the centre                m_axis_*
+west   y = 1090 to 1750 um          reg_*, tck, trst_n, tms, tdi, tdo,
+                                    test_mode, scan_en, scan_in, scan_out
+====== ============================ ============================================
+
+Stream data passes from band 1 to band 2 through the gaps between the tier 2
+macros.
+
+7.4 Macro orientation
+---------------------
+
+Macros are placed in R0 or MX only. Their supply pins are vertical Metal4
+stripes, which the horizontal Metal5 straps of the grid must cross. R0 puts the
+pin row at the south edge of the macro and MX at its north edge.
+
+8 Power grid
+============
+
+8.1 Layers
+----------
+
+Signals are routed on Metal1 to Metal5. TopMetal1 carries the supply grid of
+the block, and TopMetal2 is left to the chip. The supply layers are used as
+follows.
+
+========== ========== =========================================================
+layer      direction  use
+========== ========== =========================================================
+Metal1     horizontal standard-cell rails
+Metal4     vertical   straps in the slices and in the regions of the top
+Metal5     horizontal straps crossing the Metal4 supply pins of the macros,
+                      and the supply pins of the slice
+TopMetal1  vertical   top grid over the whole die, landing plates and branches
+TopMetal2  none       reserved for the chip
+========== ========== =========================================================
+
+8.2 Slice grid
+--------------
+
+The slice grid consists of Metal1 rails, vertical Metal4 straps and horizontal
+Metal5 straps. Metal5 straps run over both buffers and cross their Metal4
+supply pins. The supply pins of the slice are its Metal5 straps, which span
+the full width of the slice.
+
+8.3 Top grid
+------------
+
+The top grid consists of vertical TopMetal1 straps over the whole die, the
+slices included, joined by TopVia1 to every slice Metal5 strap that they
+cross. The regions of the top have the same Metal1, Metal4 and Metal5
+structure as the slice. A VDD and VSS pair of TopMetal1 straps has a pitch of
+55 or 110 um. Either pitch divides the 880 um slice pitch, so the four slices
+see the same crossings and one slice analysis holds for every copy.
+
+8.4 Supply taps
+---------------
+
+The TopMetal2 straps of the chip reach the block at ten via arrays of 60 x 30
+um on the east-west centreline y = H/2 = 880 um. Array k (k = 0 to 9) is
+centred at x = (k + 0.5) W/10 and carries VDD for even k and VSS for odd k,
+which gives the centres below.
+
+===== ============== =========================================
+net   arrays k       centre x (um)
+===== ============== =========================================
+VDD   0, 2, 4, 6, 8  176, 880, 1584, 2288, 2992
+VSS   1, 3, 5, 7, 9  528, 1232, 1936, 2640, 3344
+===== ============== =========================================
+
+The arrays fall differently over each slice, and the arrays at x = 880 and
+2640 straddle the channels between slices. No regular strap pattern puts every
+array over straps of its own net alone. With a 110 um pair pitch the five VDD
+centres lie 22 um apart modulo 110, and with a 55 um pitch every array spans
+straps of both nets. A TopMetal1 landing plate of the array's net is therefore
+drawn under each array and covers it fully. Straps of the other net are cut
+around the plate, and their ends are joined through Metal5. East-west
+TopMetal1 branches run from each plate to nearby straps of the same net, to
+shorten the path of the tap current through Metal5, and they cut the straps of
+the other net in the same way. Plates and branches are drawn in the top grid
+only.
+
+8.5 IR drop
+-----------
+
+The IR limit and its split between the levels are derived in section 10.3.
+The share of the top covers the drop from the via arrays to every top cell and
+slice pin, and the share of the slice the drop from its pins to every cell.
+Each level is analysed with its sources where the current enters it. The
+sources of the top are the ten via arrays and nothing else. The sources of the
+slice are the TopVia1 crossings on its Metal5 straps, so that the drop along a
+strap between crossings falls in the share of the slice.
+
+Neither analysis sees the current that crosses a slice sideways on Metal5. A
+slice has one or two arrays of each net above it, and most of its TopMetal1
+straps are fed through Metal5 from the straps under an array, over up to 518
+um in u_slice2. The slice analysis treats every crossing as an ideal source,
+and the top analysis sees each slice strap as one abstract pin. The binding
+figure is therefore one resistive solve of both levels, with the Metal5 of the
+slices included and the ten arrays as the only sources, and it must stay
+within the combined share of section 10.3. Hot spots are cleared with added
+straps and vias and by spreading clock buffers, without losing timing.
+
+9 Power virus
+=============
+
+The power virus is the workload run of the testbench. It runs 32 rows of pass
+two (ROWS = 32) with independent uniform random shots in both images, against
+a flat coarse map that is written through the coarse-map window before the
+pass, and m_axis_tready is held high. On a flat map no lane stalls and the
+window needs one new right stack per pixel. The activity of this run is used
+for the power and IR analysis of both levels. The run prints the figures
+below.
+
+=============== ===============================================================
+figure          meaning
+=============== ===============================================================
+lanes           L
+row_cycles      mean cycles per 640-pixel row of pass two over rows 2 to 31,
+                judged against the throughput goal of section 3.4
+power_start_ns  simulation time at the start of row 2
+power_end_ns    simulation time at the end of row 31
+=============== ===============================================================
+
+Power is averaged between power_start_ns and power_end_ns only, to keep the
+coarse-map preload and the filling of the first row buffers out of it.
+
+The requirement counts every slice macro as accessed in every cycle, which the
+schedule does not reach. In a row of 640 cycles at L = 8 the fill buffer is
+written about 447 times (70%) and the active buffer is read about 352 times
+(55%), as derived in section 10.4. The power settings of the slice therefore
+add to each buffer the access energy of its idle cycles, taken from the
+Liberty of the macro, so that power and IR count every slice macro as accessed
+in every cycle. The measured duty of each macro in the power window is
+reported with the power figures.
+
+The power of the slice is taken from u_slice1, whose window is full. u_slice0
+is the lightest copy, because it has no right pixels left of column 0.
+
+10 Sizes and margins
+====================
+
+The figures of this section are derived from the macro outlines of the PDK,
+the first-cut floorplan and the schedule. None of them is a measurement.
+
+10.1 Areas
+----------
+
+The areas of the macros, the die and the slice are listed below.
+
+========================== ================ ==========
+item                       size (um)        area (mm2)
+========================== ================ ==========
+macro 512x64               784.48 x 191.34  0.150
+macro 256x32               416.64 x 118.78  0.049
+14 macros 512x64                            2.101
+4 macros 256x32                             0.198
+all 18 macros                               2.299
+die                        3520 x 1760      6.195
+core                       3500 x 1740      6.090
+slice                      860 x 1080       0.929
+free area of the slice     slice less both  0.629
+                           buffers
+slice cells at 63%                          0.396
+========================== ================ ==========
+
+The free area of the slice is given before halos, which reduce it on the
+floorplan. At 63% of it the cells of a slice can take up to about 0.40 mm2.
+
+The regions fit the core as follows.
+
+================== ======================================== ==========
+check              sum (um)                                 room (um)
+================== ======================================== ==========
+core height        1080 + 2 x 135 + 2 x 195 = 1740          1740
+slice row          4 x 860 + 3 x 20 = 3500                  3500
+tier 1             4 x 416.64 + 2 x 784.48 + 140 = 3375.52  3500
+tier 2             4 x 784.48 = 3137.92                     3500
+tier height        191.34 + 3.66 halo = 195                 195
+buffer stack       2 x 191.34 + 120 = 502.68                1080
+buffer width       784.48                                   860
+================== ======================================== ==========
+
+The banks of tier 2 leave gaps of 95.52 um for the stream data, and each
+buffer leaves 75.52 um beside it for the nets of the channel.
+
+10.2 Clock tree
+---------------
+
+The insertion delay and skew of section 4.4 are split as follows, at the slow
+corner.
+
+======================================== ===========
+item                                     delay (ns)
+======================================== ===========
+limit on insertion delay                 5.1
+clk port to the slice clock pins         2.6
+slice clock pin to flops and macros      2.2
+margin                                   0.3
+limit on skew                            0.8
+spread of all flops                      0.25
+lead of the macro clock pins             about 0.5
+======================================== ===========
+
+The spread of the flops and the lead of the macros together take 0.75 ns of
+the 0.8 ns skew. A macro read launched 0.5 ns early has 7.8125 + 0.5 - 6.5 =
+1.81 ns left for the wire to the read-data flop, its setup time and the clock
+uncertainty. The hold requirement of 0.85 ns on the macro inputs falls by the
+same 0.5 ns to about 0.35 ns, close to the clock-to-output delay of the
+launching flop.
+
+10.3 IR drop
+------------
+
+The IR limit holds at 1.25 times the virus power. Static drop is linear in
+current, and the limit scales to the virus power as below, per rail at 1.2 V.
+
+============================================== ========= =========
+condition                                      share (%) drop (mV)
+============================================== ========= =========
+limit at 1.25 times the virus power            2.0       24.0
+both levels at the virus power                 1.6       19.2
+top, from the arrays to top cells, slice pins  1.2       14.4
+slice, from its pins to every cell             0.4       4.8
+============================================== ========= =========
+
+The combined solve of both levels (section 8.5) is held to 1.6%.
+
+10.4 Schedule
+-------------
+
+A slice row of pass two takes 160 x 32 / L cycles when the window holds every
+stack that it needs. At L = 8 that is 640 cycles, and the throughput goal of
+section 3.4 allows 1.02 x 640 = 652.8 cycles, a margin of 12.8 cycles per row.
+The use of a row buffer in one row at L = 8 is listed below.
+
+================================================ ======= ==========
+use                                              count   out of
+================================================ ======= ==========
+left stacks held                                 160
+right stacks held (160 k - 127 to 160 k + 159)   287
+words held                                       447     512 words
+writes while filling                             447     640 cycles
+reads of left stacks                             160
+reads of right stacks on a flat map              160
+reads for the first pixel of the next row        32
+reads while active                               352     640 cycles
+================================================ ======= ==========
+
+A buffer of u_slice0 holds only 320 words, because the slice has no right
+columns below 0.
+
+A coarse-map fetch passes the registers below, one per clock edge.
+
+===== =======================================================================
+edge  register
+===== =======================================================================
+0     slice request register
+1     top boundary register, the request stage of the arbiter
+2     macro, address taken
+3     read-data register of the wrapper
+4     top response register
+5     slice response register
+===== =======================================================================
+
+The fetch thus takes five cycles, one less than the limit of section 3.5.
+
+Pass one matches a coarse row in 160 x 32 / 4 = 1280 cycles on its four
+coarse lanes. A coarse row is built from four input rows, which arrive in
+2560 cycles at one pixel per cycle, and the coarse matcher is therefore busy
+half of the time.

@@ -1,0 +1,298 @@
+.. ===========================================================================
+.. design_review.rst           Design review findings and their fixes
+.. ===========================================================================
+
+###############################
+frydek-stm design review record
+###############################
+
+1 Reviews
+=========
+
+The architecture plan of frydek-stm was reviewed twice before design work.
+The design review of the plan gave findings R1 to R9, and the second review of
+the plan gave cases S1 to S5. No requirement was eased to answer any of them.
+Each entry below gives the failing case as it stood in the plan, its severity,
+the fix as the frydek-stm block specification and the frydek-stm block
+interface now state it, and the test that is to show the fix. The numbers in
+the failing cases are derived from the plan and were not measured.
+
+A finding is serious when a requirement or the chip fails without the fix,
+and minor when the plan was wrong or had no margin but no requirement fails.
+
+2 Design review of the plan
+===========================
+
+The findings of the design review of the plan are listed below. Sections are
+those of the block specification unless the block interface is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test
+   * - R1
+     - The collector took one result from every slice per beat, which ran the
+       slices in lock step. Slice 0 waited for slice 3, whose row is complete
+       480 cycles after its own, and still held row y when row y + 2 had to
+       fill the same buffer. At L = 8 a row took 720 to 800 cycles, a ratio of
+       1.125 to 1.25 against the goal of 1.02, and a refill in one slice
+       stalled all four.
+     - serious
+     - The slices run independently. A beat carries four consecutive results
+       of one quarter with TDEST naming it, and quarters interleave (3.3). The
+       collector keeps a FIFO for each slice behind the res_ready credit
+       (interface, section 6).
+     - workload (row_cycles against the goal, both input TREADYs high through
+       pass two while m_axis_tready is high), backpressure
+   * - R2
+     - Every change of the band start refilled the window. The tilted surface
+       d = 40 + x/4 moves the band start by 2 every 8 pixels, which is 20
+       changes per slice and row. At about 35 cycles for each 32-stack refill
+       the ratio was about 2.1, and a gentle slope still gave 1.07.
+     - serious
+     - The window holds stacks by column with spare entries and reads only
+       the min(abs(1 - s), 32) missing stacks in free read slots, ahead of
+       need. Only a step whose stacks cannot be read in time stalls, and only
+       that slice. STALLS0 to STALLS3 count the stalls (3.4).
+     - tilted (row_cycles on the tilted part, STALLS0 to STALLS3 at 0 on the
+       tilted map and within the derived bound on jumps)
+   * - R3
+     - The virus was lighter than the requirement. The schedule writes a fill
+       buffer in about 447 of 640 cycles and reads the active one in about
+       350, so the row buffers drew an estimated 12 mW per slice against 19 to
+       23 mW at one access per cycle. Power was averaged over the whole
+       run, whose coarse-map preload of a full map (at least 154 us) is about
+       as long as the 32 rows (160 us), and taken from u_slice0, the lightest
+       copy. IR would have been judged under too little load.
+     - serious
+     - Power is averaged over rows 2 to 31, between the times that the
+       workload run prints. The slice power settings add the idle-cycle
+       access energy of each buffer from its Liberty, and the power of the
+       slice comes from u_slice1. The duty reached is stated (9, 10.4).
+     - workload (power_start_ns, power_end_ns), sign-off power and ir checks
+       in that window. Duty report of each macro and comparison of macro
+       power with eight buffers at one access per cycle: planned.
+   * - R4
+     - scan_en, test_mode and rst_n were registered at the slice boundary and
+       became scan flops. During shift the scan_en of a slice followed the
+       chain data, so an alternating pattern captured on every other edge,
+       and the resets pulsed. With clk stopped an asserted reset never reached
+       the slices.
+     - serious
+     - Only data ports are registered at the slice boundary. clk, rst_n,
+       test_mode, scan_en and the scan ports are not (interface, section 6).
+       In test_mode the reset synchronizers are bypassed by their reset pins
+       (4.3).
+     - resets (rst_n asserted and released with clk stopped). Scan shift
+       simulation of every chain with alternating and flush patterns:
+       planned, after scan stitching.
+   * - R5
+     - A BIST start from the TAP during pass two changes A_BIST_EN while a
+       buffer is accessed, in about 70% of cycles, which the macro datasheet
+       forbids. The March test also overwrites the row buffers and the coarse
+       map in mid-frame. With A_BIST_CLK on a net of its own the BIST read
+       would have been untimed.
+     - serious
+     - A start is taken only while no pass runs, both inputs are held off and
+       every pipeline is empty, and is otherwise refused with
+       MBIST_STATUS.REFUSED (6). The wrapper holds A_MEN and A_BIST_MEN low
+       for one cycle on each side of an A_BIST_EN change, and A_CLK and
+       A_BIST_CLK are one gated net (5).
+     - tap (a start during pass two is refused and the results stay exact, a
+       start while idle ends with PASS), assertion a_bist_enable_quiet in
+       stm_sram_control, sign-off gatesim (tap run on the final netlist)
+   * - R6
+     - An 80 um buffer channel faced two pin rows of 348 pins each. It had to
+       hold both wrappers, the MBIST engine and about 1 ns of hold delay on
+       every macro input (0.85 ns hold at the slow corner), estimated at
+       32,000 to 43,000 um2 of cells against 43,300 um2 of room, with 160 nets
+       leaving only beside u_buf1.
+     - serious
+     - The channel is 120 um (7.2). The macro clock pins are clocked about
+       0.5 ns ahead of the flops within the 0.8 ns skew, which gives the
+       6.5 ns read more time and lowers the input hold requirement to about
+       the clock-to-output delay of a flop (4.4, 10.2).
+     - check_floorplan (channel, macro positions), sign-off slack check (hold
+       at the macro pins at every corner). Global route of the slice at the
+       floorplan stage: planned.
+   * - R7
+     - The slice analysis fed its Metal5 pin straps along their whole length
+       and the top analysis put the slice current in at the TopVia1
+       crossings, so the drop along a strap between crossings was in neither
+       (3.5 mV of the 24 mV for a 2 um strap with crossings every 200 um).
+       With no sources given, the top analysis fed every TopMetal1 strap
+       instead of the ten via arrays.
+     - serious
+     - The TopMetal1 pair pitch divides the 880 um slice pitch, so every copy
+       sees the same crossings (8.3). The sources of the slice are those
+       crossings and the sources of the top are the ten arrays (8.5). S2
+       extends this fix.
+     - sign-off ir check of the slice (crossings as sources) and of the top
+       (arrays as sources). Combined IR of both levels: planned.
+   * - R8
+     - The macro wrapper was stated to read in two cycles, but had input and
+       output registers and read in three. That made the coarse-map fetch six
+       cycles with no margin and misled the read-modify-write schedule of the
+       pyramid builder.
+     - minor
+     - The wrapper registers only the read data, which is valid two cycles
+       after the access cycle (5). The fetch takes five cycles, with the top
+       boundary register as the request stage of the arbiter (3.5, 10.4).
+     - assertion in stm_coarse_fetch (every fetch within six cycles), frame
+       (pass one at full input rate against the model). Flat timing of both
+       levels for the boundary paths: planned.
+   * - R9
+     - Tiers of 191 um held macros of 191.34 um, so tier 1 ran 0.34 um past
+       the core and tier 2 overlapped band 1, with no halo.
+     - minor
+     - Tiers are 195 um high, with tier 1 flush with the north edge of the
+       core (7.1, 10.1).
+     - check_floorplan (macros inside the core, halos, no overlap), sign-off
+       placement and macros checks
+
+3 Second review of the plan
+===========================
+
+The cases of the second review of the plan are listed below. The fixes of S1
+and S2 are in the specification but not yet in the layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test
+   * - S1
+     - The VDD via arrays of the chip are 60 um wide and centred at x = 176,
+       880, 1584, 2288 and 2992 um. With a 110 um TopMetal1 pair pitch and a
+       VDD strap at x = 880, the array at 1584 lies 44 um from the nearest VDD
+       strap and over the VSS strap at 1595, and the array at 176 likewise.
+       The five centres lie 22 um apart modulo 110, so no strap offset helps,
+       and at 55 um every array covers straps of both nets. The vias belong
+       to the chip, and block DRC and LVS pass while the chip shorts VDD to
+       VSS or leaves a tap open.
+     - serious
+     - A TopMetal1 landing plate of the array's net is drawn under each
+       array. Straps of the other net are cut around it and joined again
+       through Metal5 (8.4).
+     - planned (a check that each array site lies over TopMetal1 of its
+       own net alone). The sign-off grid, drc and lvs checks cannot see this
+       fault.
+   * - S2
+     - u_slice2 spans x = 1770 to 2630 um and has one VDD array, at 2288,
+       which lands on one or two of its about 16 VDD straps. The other straps
+       are fed sideways through Metal5 over up to 518 um. The slice analysis
+       takes every crossing as an ideal source and sees 27.5 um of Metal5.
+       Under uniform load the drop grows with the square of the length, and
+       (518 / 27.5)^2 is about 350, so a slice reading of 0.05 mV can stand
+       for 18 mV, above the 14.4 mV share of the top. The top analysis sees
+       each slice strap as one abstract pin and hides the same drop.
+     - serious
+     - One resistive solve of both levels, with the Metal5 of the slices
+       included and the ten arrays as the only sources, is the binding IR
+       figure. East-west TopMetal1 branches join each array to nearby straps
+       of its net (8.4, 8.5).
+     - combined IR of both levels: planned
+   * - S3
+     - At L = 8 a row takes 640 cycles and the goal allows 652.8. At a row
+       start the 32 right stacks in the window all belong to the old row, and
+       with one buffer read per cycle the first pixel needs about 32 cycles
+       instead of 4. The row then takes about 668 cycles (1.04). Loading early
+       into the 8 spare entries still loses about 16 cycles (656, 1.025). This
+       happens on every row of the flat-map virus.
+     - serious
+     - The window loads the 32 stacks of the next row's first pixel while
+       the last pixels of the previous row are matched, and a row start costs
+       no stall on a flat map (3.4).
+     - workload (row_cycles against the goal, STALLS0 to STALLS3 read as 0),
+       tilted
+   * - S4
+     - A reset of one domain alone could repeat a register write or return
+       stale data. In a toggle bridge, rst_n alone after a completed write
+       clears the core half while it still sees the request toggle at 1, and
+       a pass starts that nobody requested. A four-phase bridge repeats a
+       write if rst_n falls between execution and acknowledge, and reg_rst_n
+       alone in mid-read can let the old acknowledge answer the next request
+       with old data. The plan gave neither the outcome nor a minimum length,
+       and the BIST start crossing of the TAP had the same gap.
+     - serious
+     - The outcome of each reset alone is specified (4.2). After rst_n an
+       access that waits for its acknowledge is executed again, and a write may
+       take effect twice. reg_rst_n
+       resets both halves of the bridge, abandons the access without an
+       acknowledge, and the bridge takes a new request only once its core
+       half is idle. rst_n drops a pending BIST start, and trst_n leaves a
+       running BIST alone. rst_n and reg_rst_n last at least 112 ns and
+       trst_n one tck period.
+     - resets (each reset alone during a pass, an access and a TAP shift,
+       then an access in the first cycle after it, each at its minimum
+       length, and a reset started at every cycle offset of one access)
+   * - S5
+     - trst_n rises with TMS = 1, and the tester then drives TMS = 0, 1, 0, 0
+       on the next four TCK edges to reach Shift-DR. A two-flop release
+       synchronizer keeps the TAP in reset for the first two edges, so it
+       sees 0, 0 and stops in Run-Test/Idle. The IDCODE read fails or a BIST
+       command is lost. A bench that first sends five clocks with TMS = 1
+       passes.
+     - serious
+     - trst_n resets the TAP controller and its instruction register
+       directly, without a synchronizer. TMS must be held at 1 while trst_n
+       rises, and the release is timed against tck as recovery and removal
+       (4.2).
+     - tap (TMS = 0, 1, 0, 0 on the first TCK edges after trst_n, IDCODE
+       0x1F57_D001), sign-off slack check (recovery and removal of trst_n)
+
+4 Tests
+=======
+
+The tests named above are listed below with their state. The tables name
+tests and record no results.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 34 30
+
+   * - Test
+     - Kind
+     - State
+   * - workload, frame, tilted, backpressure, regs, tap, resets, markers
+     - runs of the testbench tb/frydek_stm_tb.sv
+     - not run on the complete design
+   * - a_bist_enable_quiet
+     - assertion in stm_sram_control
+     - in the RTL, not run on the complete design
+   * - coarse-map fetch within six cycles
+     - assertion in stm_coarse_fetch
+     - not run on the complete design
+   * - check_floorplan, utilization
+     - scripts of the layout flow
+     - not run on the complete design
+   * - placement, macros, slack, gatesim, power, ir
+     - sign-off checks
+     - not run
+   * - combined IR of both levels
+     - resistive solve with the ten arrays as sources
+     - planned
+   * - flat timing of both levels
+     - timing run of the top with the slice netlists and parasitics
+     - planned
+   * - array site check
+     - check of the TopMetal1 under the ten array sites
+     - planned
+   * - macro duty and macro power
+     - report from the workload activity
+     - planned
+   * - scan shift simulation
+     - simulation of every chain
+     - planned, after scan stitching
+   * - global route of the slice
+     - layout run at the floorplan stage
+     - planned
