@@ -36,4 +36,11 @@ package stm_pkg;
   localparam logic [31:0] BLOCK_ID = 32'h5354_4D01;
   localparam logic [31:0] IDCODE   = 32'h1F57_D001;
 
+  // ---------------------------------------------------------------- datapath latencies
+  // cycles from the input to out_valid, for stm_best from the index-31 candidate
+  localparam int NORMALIZER_LATENCY = 10;
+  localparam int LANE_LATENCY       = 4;
+  localparam int BEST_LATENCY       = 2;
+  localparam int SUBPIXEL_LATENCY   = 3;
+
 endpackage
