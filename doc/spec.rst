@@ -93,7 +93,7 @@ B >= abs(A). The refinement is
 * zero when d* is the first or the last candidate of the search, when either
   neighbour is invalid, or when B = 0;
 * otherwise, in units of 1/2^F pixel,
-  ``o = -sign(A) * floor((2^(F+1) abs(A) + B) / (2 B))``, which is the
+  ``o = -sign(A) * floor((2^F abs(A) + B) / (2 B))``, which is the
   offset A / (2 (gm - 2 g0 + gp)) rounded to the nearest step, halves away
   from zero.
 
@@ -176,9 +176,9 @@ finish them. Beats of one quarter keep their order.
 -----------------------
 
 Each slice issues its candidates as one continuous stream, L per cycle, so a
-pixel boundary may fall inside a cycle when L does not divide 32. A row of a
-slice takes 160 * 32 / L cycles when the window has all right stacks that it
-needs. The throughput goal is ``row_cycles * L / 5120 <= 1.02``, where
+pixel boundary may fall inside a cycle when L does not divide 32. A row starts
+in a cycle of its own, so a row of a slice takes ceil(5120 / L) cycles when
+the window has every stack that it needs (640 at L = 8, 1707 at L = 3). The throughput goal is ``row_cycles * L / 5120 <= 1.02``, where
 row_cycles is the mean number of cycles per 640-pixel row of pass two.
 
 The window holds right stacks by column, with spare entries beyond the 32 that
@@ -190,7 +190,7 @@ whose missing stacks cannot be read in time stalls the slice, and only that
 slice. The first pixel of a row needs 32 stacks: the window loads them while
 the previous row's last pixels are matched, so a row start costs no stall when
 the coarse map is flat. STALLS counts the cycles in which a slice had a pixel
-to match and its lanes were idle for want of a right stack.
+to match and its lanes were idle for want of a stack, left or right.
 
 3.5 Coarse-map fetch
 --------------------
