@@ -1,0 +1,70 @@
+# ============================================================================
+# load.tcl                    Kit, level settings and design loading
+# ============================================================================
+
+set level     $::env(LEVEL)
+set level_dir $::env(LEVEL_DIR)
+set kit       $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform  $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set_thread_count $::env(FLOW_THREADS)
+
+source flow/$level.tcl
+if {[file exists $level_dir/outline.tcl]} {
+  source $level_dir/outline.tcl
+}
+
+# ---------------------------------------------------------------- technology
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+foreach macro $sram_masters {
+  read_lef $kit/sg13g2_sram/lef/$macro.lef
+}
+if {$level eq "frydek_stm"} {
+  read_lef $::env(SLICE_DIR)/stm_slice.lef
+}
+
+# ---------------------------------------------------------------- timing libraries
+# Placement is timed at the slow corner only, as the clock tree and hold
+# repair come later. A session of its own reads each other corner.
+set corner slow
+if {[info exists ::env(FLOW_CORNER)]} {
+  set corner $::env(FLOW_CORNER)
+}
+set cell_corners  {slow slow_1p08V_125C fast fast_1p32V_m40C typ typ_1p20V_25C}
+set sram_corners  {slow slow_1p08V_125C fast fast_1p32V_m55C typ typ_1p20V_25C}
+read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $cell_corners $corner].lib
+foreach macro $sram_masters {
+  read_liberty $kit/sg13g2_sram/lib/${macro}_[dict get $sram_corners $corner].lib
+}
+if {$level eq "frydek_stm"} {
+  read_liberty $::env(SLICE_DIR)/stm_slice_$corner.lib
+}
+
+# ---------------------------------------------------------------- design
+proc load_design {previous} {
+  global level level_dir
+  if {$previous eq ""} {
+    read_verilog $::env(NETLIST)
+    link_design $level
+  } else {
+    read_db $level_dir/$previous.odb
+  }
+  read_sdc constraints/$level.sdc
+  source $::platform/setRC.tcl
+}
+
+proc save_stage {name} {
+  global level_dir
+  write_db  $level_dir/$name.odb
+  write_def $level_dir/$name.def
+}
+
+# ---------------------------------------------------------------- cells
+# Only sg13g2_sdfrbpq_1 serves as a flop, clock gates come from the RTL
+# alone, and the antenna cell is placed by hand.
+set barred_cells {
+  sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_* sg13g2_dfrbpq_*
+  sg13g2_sdfrbp_* sg13g2_sdfrbpq_2 sg13g2_sdfbbp_1 sg13g2_dlh* sg13g2_dll*
+  sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp
+}
+set_dont_use $barred_cells
