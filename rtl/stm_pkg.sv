@@ -4,7 +4,7 @@
 package stm_pkg;
 
   // ---------------------------------------------------------------- size
-  localparam int LANES = 8;
+  localparam int LANES = 3;
 
   // ---------------------------------------------------------------- image
   localparam int COLUMNS          = 640;

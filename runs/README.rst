@@ -1,0 +1,75 @@
+.. ===========================================================================
+.. README.rst                  Table of layout runs
+.. ===========================================================================
+
+#################
+frydek-stm runs
+#################
+
+Each row is one run of the flow at full size. Slack is at the slow corner
+with 5% derates and the specification's uncertainty. Area is the standard
+cell area of the level (macros and slices excluded). A record of each run
+that decided something is linked in the last column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 8 12 8 8 8 8 8 10 14
+
+   * - run
+     - level
+     - L
+     - stage
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - trial-l8
+     - stm_slice
+     - 8
+     - placed
+     - +0.455
+     - 0
+     - -0.68
+     - -
+     - -
+     - -
+     - trial_synthesis
+   * - trial-l8
+     - frydek_stm
+     - 8
+     - placed
+     - +0.425
+     - 0
+     - -0.52
+     - -
+     - -
+     - -
+     - trial_synthesis
+   * - place-l3
+     - stm_slice
+     - 3
+     - placed
+     - +0.488
+     - 0
+     - -
+     - -
+     - -
+     - 1,468,071
+     - trial_synthesis
+   * - place-l3
+     - frydek_stm
+     - 3
+     - placed
+     - +0.482
+     - 0
+     - -
+     - -
+     - -
+     - -
+     - trial_synthesis
+
+Hold is before the clock tree and is repaired after it. A dash marks a
+figure that the run did not produce.
