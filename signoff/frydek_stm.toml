@@ -5,10 +5,13 @@ include = "signoff/frydek_stm.limits.toml"
 design  = "designs/frydek_stm.json"
 patience = 3
 
+[vars]
+build = "build"
+
 [files]
-synth = "build/frydek_stm/synth/frydek_stm.v"
-def   = "build/frydek_stm/final/frydek_stm.def"
-gds   = "build/frydek_stm/final/frydek_stm.gds"
+synth = "$build/frydek_stm/synth/frydek_stm.v"
+def   = "$build/frydek_stm/final/frydek_stm.def"
+gds   = "$build/frydek_stm/final/frydek_stm.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -32,6 +35,6 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "stm_slice"
-lef  = "build/stm_slice/final/stm_slice.lef"
-gds  = "build/stm_slice/final/stm_slice.gds"
-lib  = { slow = "build/stm_slice/final/stm_slice_slow.lib", typical = "build/stm_slice/final/stm_slice_typ.lib", fast = "build/stm_slice/final/stm_slice_fast.lib" }
+lef  = "$build/stm_slice/final/stm_slice.lef"
+gds  = "$build/stm_slice/final/stm_slice.gds"
+lib  = { slow = "$build/stm_slice/final/stm_slice_slow.lib", typical = "$build/stm_slice/final/stm_slice_typ.lib", fast = "$build/stm_slice/final/stm_slice_fast.lib" }

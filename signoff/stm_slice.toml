@@ -5,10 +5,13 @@ include  = "signoff/stm_slice.limits.toml"
 design   = "designs/stm_slice.json"
 patience = 2
 
+[vars]
+build = "build"
+
 [files]
-synth = "build/stm_slice/synth/stm_slice.v"
-def   = "build/stm_slice/final/stm_slice.def"
-gds   = "build/stm_slice/final/stm_slice.gds"
+synth = "$build/stm_slice/synth/stm_slice.v"
+def   = "$build/stm_slice/final/stm_slice.def"
+gds   = "$build/stm_slice/final/stm_slice.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
