@@ -5,6 +5,7 @@ SHELL := /bin/bash
 
 include flow/flow.mk
 -include tools/equiv.mk
+-include tools/netsim.mk
 
 LEVELS     := stm_slice frydek_stm
 SIGNOFF    ?= signoff
