@@ -54,3 +54,38 @@ ci:
 
 clean:
 	rm -rf build/stm_slice build/frydek_stm build/signoff build/ci
+
+# ---------------------------------------------------------------- combined IR drop
+# One resistive solve of both levels' supply wiring, the slices' Metal5
+# included, with the chip's ten via arrays as the only sources. The powers
+# are the virus powers of each level (W) from the sign-off power check; the
+# solve scales them by 1.25 and holds each rail to 24 mV.
+IR_OUT        ?= $(FLOW_OUT)/ir
+IR_KIT        := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+IR_INPUTS      = IR_TECH_LEF=$(IR_KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef \
+                 IR_CELL_LEFS="$(IR_KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+                   $(IR_KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+                   $(IR_KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef" \
+                 IR_SLICE_LEF=$(SLICE_OUT)/final/stm_slice.lef \
+                 IR_SLICE_DEF=$(SLICE_OUT)/final/stm_slice.def \
+                 IR_TOP_POWER_W=$(IR_TOP_POWER_W) IR_TOP_MACRO_W=$(IR_TOP_MACRO_W) \
+                 IR_SLICE_POWER_W=$(IR_SLICE_POWER_W) IR_SLICE_MACRO_W=$(IR_SLICE_MACRO_W)
+IR_RUN         = openroad -python -no_splash scripts/combined_ir.py
+
+.PHONY: combined-ir combined-ir-fault
+
+combined-ir:
+	mkdir -p $(IR_OUT)
+	$(IR_INPUTS) IR_TOP_DEF=$(TOP_OUT)/final/frydek_stm.def IR_OUT=$(IR_OUT) \
+	  $(IR_RUN) > $(IR_OUT)/combined_ir.log 2>&1; status=$$?; \
+	  grep -A40 '^combined IR drop' $(IR_OUT)/combined_ir.log; grep 'combined_ir: FAIL' $(IR_OUT)/combined_ir.log; \
+	  exit $$status
+
+# The solve must refuse a top whose VDD landing plates are missing, which
+# leaves the VDD arrays over straps of VSS.
+combined-ir-fault:
+	mkdir -p $(IR_OUT)/fault
+	python3 tests/cases/remove_plates.py $(TOP_OUT)/final/frydek_stm.def $(IR_OUT)/fault/frydek_stm.def
+	! $(IR_INPUTS) IR_TOP_DEF=$(IR_OUT)/fault/frydek_stm.def IR_OUT=$(IR_OUT)/fault \
+	  $(IR_RUN) > $(IR_OUT)/fault/combined_ir.log 2>&1
+	grep 'combined_ir: FAIL' $(IR_OUT)/fault/combined_ir.log
