@@ -29,3 +29,7 @@ sdc  = ["constraints/stm_slice.sdc"]
 # ----------------------------------------------------------------------------
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# Used only by the top units that the bench runs around the slice
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
