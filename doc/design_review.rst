@@ -60,7 +60,12 @@ those of the block specification unless the block interface is named.
        need. Only a step whose stacks cannot be read in time stalls, and only
        that slice. STALLS0 to STALLS3 count the stalls (3.4).
      - tilted (row_cycles on the tilted part, STALLS0 to STALLS3 at 0 on the
-       tilted map and within the derived bound on jumps)
+       tilted map and within the derived bound on jumps). A jump to columns
+       outside the window is read only after the previous pixel has issued,
+       so a jump of 96 columns costs 46 cycles at L = 3 (32 reads and 14 of
+       latency). Reads started earlier could fill only the 10 spare entries
+       of the 42-column window. This is left as it is, because the flat and
+       tilted maps meet the goal with no stall.
    * - R3
      - The virus was lighter than the requirement. The schedule writes a fill
        buffer in about 447 of 640 cycles and reads the active one in about

@@ -331,6 +331,26 @@ inputs are held off and every pipeline is empty. Otherwise it is refused and
 MBIST_STATUS.REFUSED is set. Each engine reports done and fail, and the TAP
 reads them as MBIST_STATUS.
 
+An engine runs the six March C- elements below over the N words of its
+macros, all macros of its group in parallel, one access per clk cycle, which
+makes 10 N accesses.
+
+======= ========== ==========================
+element direction  operations at each address
+======= ========== ==========================
+M0      up         write 0
+M1      up         read 0, write 1
+M2      up         read 1, write 0
+M3      down       read 0, write 1
+M4      down       read 1, write 0
+M5      up         read 0
+======= ========== ==========================
+
+BIST enable rises two cycles before the first access and falls two cycles
+after the last, and the engine reports done 10 N + 6 cycles after its start.
+All engines start in the same cycle, so a run over the 512-word groups ends
+5126 clk cycles (40.05 us) after the start.
+
 The row buffers and the coarse map hold no valid data after a BIST run.
 
 7 Floorplan
