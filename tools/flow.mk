@@ -22,6 +22,11 @@ export SYNTH_THREADS SYNTH_KEEP_MODULES
 PNR           := laypnr
 PNR_RUN        = $(PNR) -threads $(PNR_THREADS) -no_splash -exit
 
+# The tree builder spends skew on timing unless -max_skew bounds it, and
+# its leaves aim at the slew that the sign-off limit allows.
+CTS_ARGS      := -max_skew 0.15 -max_slew 0.15
+export CTS_ARGS
+
 # ---------------------------------------------------------------- simulation
 SIM           := poppy
 SIM_RUN        = $(SIM) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS)

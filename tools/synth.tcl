@@ -56,7 +56,8 @@ if {[llength $clock_gates]} {
 }
 
 # ---------------------------------------------------------------- build
-synthesize
+# The stages guide the equivalence check and leave the netlist as it is.
+synthesize -stages $output_dir/stages
 write_netlist $output_dir/$top.v
 report_results > $output_dir/results.rpt
 report_cell_usage > $output_dir/cells.rpt
