@@ -43,7 +43,11 @@ if {$block_mode eq "shift"} {
   set scan_level 0
 }
 set_case_analysis $scan_level [get_ports test_mode]
-set_case_analysis $scan_level [get_ports scan_en]
+# The layout leaves scan_en free, so that its repair buffers the enable
+# and holds the shift paths between flops.
+if {![info exists ::env(SDC_SCAN_FREE)] || !$::env(SDC_SCAN_FREE)} {
+  set_case_analysis $scan_level [get_ports scan_en]
+}
 
 # ---------------------------------------------------------------- drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
@@ -96,9 +100,12 @@ if {$block_mode eq "func"} {
   set_output_delay {*}$clk_reference -min 0.0 $stream_outputs
 
   # -------------------------------------------------------------- scan ports
-  set_input_delay  {*}$clk_reference -max 3.5 [get_ports scan_in*]
+  # The chains carry test data only in shift. In func the tester neither
+  # drives nor reads them, so the outside takes no share of the cycle, and
+  # the chains of the eastern slices can cross the die to the west edge.
+  set_input_delay  {*}$clk_reference -max 0.0 [get_ports scan_in*]
   set_input_delay  {*}$clk_reference -min 0.0 [get_ports scan_in*]
-  set_output_delay {*}$clk_reference -max 3.5 [get_ports scan_out*]
+  set_output_delay {*}$clk_reference -max 0.0 [get_ports scan_out*]
   set_output_delay {*}$clk_reference -min 0.0 [get_ports scan_out*]
 
   # -------------------------------------------------------------- register port

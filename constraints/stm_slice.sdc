@@ -32,7 +32,11 @@ if {$slice_mode eq "shift"} {
   set scan_level 0
 }
 set_case_analysis $scan_level [get_ports test_mode]
-set_case_analysis $scan_level [get_ports scan_en]
+# The layout leaves scan_en free, so that its repair buffers the enable
+# and holds the shift paths between flops.
+if {![info exists ::env(SDC_SCAN_FREE)] || !$::env(SDC_SCAN_FREE)} {
+  set_case_analysis $scan_level [get_ports scan_en]
+}
 
 # ---------------------------------------------------------------- drivers and loads
 # A timing view is written without port drivers, which the top's own

@@ -48,18 +48,15 @@ proc cut_macro_rows {halo} {
 }
 
 # ---------------------------------------------------------------- pins
-# The slice's ports leave by its north edge towards the top's band 2, with
-# the clock at the middle for the top's tree. The top's stream ports, clk
-# and rst_n leave north through the corridor, the rest west. Placement
-# calls this again once the cells have places to pull the pins to.
+# The slice's ports leave by its north edge in the settings' order, evenly
+# spaced, with the clock at the middle for the top's tree. The top's stream
+# ports, clk and rst_n leave north through the corridor, the rest west.
+# Placement calls this again once the cells have places to pull the top's
+# pins to.
 proc place_level_pins {} {
   global level pin_layers
   if {$level eq "stm_slice"} {
-    global clock_pin_x die_height
-    place_pin -pin_name clk -layer Metal4 -location [list $clock_pin_x $die_height] \
-      -pin_size {0.2 1.0} -force_to_die_boundary
-    place_pins -hor_layers Metal3 -ver_layers $pin_layers \
-      -exclude left:* -exclude right:* -exclude bottom:* -min_distance 1.0
+    place_slice_pins
   } else {
     global corridor west_pins
     set north_ports [port_names {clk rst_n s_axis_* m_axis_*}]
@@ -67,6 +64,44 @@ proc place_level_pins {} {
     set_io_pin_constraint -pin_names $north_ports -region top:[join $corridor -]
     set_io_pin_constraint -pin_names $west_ports  -region left:[join $west_pins -]
     place_pins -hor_layers Metal3 -ver_layers $pin_layers -min_distance 0.96
+  }
+}
+
+# A pin goes on Metal4 unless it would meet a Metal4 strap of the grid, and
+# on Metal2 then.
+proc place_slice_pins {} {
+  global pin_order pin_layers pin_size clock_pin_x die_width die_height
+  global metal4_offset metal4_pitch metal4_width
+  set names {}
+  foreach pattern $pin_order {
+    lappend names {*}[lsort -dictionary [port_names $pattern]]
+  }
+  set missing {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set port [$bterm getName]
+    if {[$bterm getSigType] ni {POWER GROUND} && $port ne "clk" && $port ni $names} {
+      lappend missing $port
+    }
+  }
+  if {[llength $missing]} {
+    error "ports missing from the pin order: $missing"
+  }
+
+  set middle [expr {[llength $names] / 2}]
+  set step [expr {($clock_pin_x - 5.0) / max($middle, [llength $names] - $middle)}]
+  set names [linsert $names $middle clk]
+  lassign $pin_layers lower_layer upper_layer
+  set index 0
+  foreach name $names {
+    set x [expr {round(($clock_pin_x + ($index - $middle) * $step) / 0.48) * 0.48}]
+    set strap [expr {fmod($x - $metal4_offset + $metal4_pitch, $metal4_pitch)}]
+    set layer [expr {$index % 2 ? $lower_layer : $upper_layer}]
+    if {$strap < $metal4_width + 1.5 || $strap > $metal4_pitch - 1.5} {
+      set layer $lower_layer
+    }
+    place_pin -pin_name $name -layer $layer -location [list [format %.2f $x] $die_height] \
+      -pin_size $pin_size -force_to_die_boundary
+    incr index
   }
 }
 
@@ -86,26 +121,55 @@ proc hard_blockage {x1 y1 x2 y2} {
 # ---------------------------------------------------------------- sizing
 # Cell area as placement will start it: every flop counts as the scan flop
 # that replaces it after the floorplan.
+proc master_area {master} {
+  if {[string match "sg13g2_dfrbp*" [$master getName]]} {
+    set master [[ord::get_db] findMaster sg13g2_sdfrbpq_1]
+  }
+  expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}
+}
+
 proc starting_cell_area {} {
-  set scan_master [[ord::get_db] findMaster sg13g2_sdfrbpq_1]
-  set scan_area [expr {[ord::dbu_to_microns [$scan_master getWidth]] \
-                     * [ord::dbu_to_microns [$scan_master getHeight]]}]
   set area 0.0
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} continue
-    if {[string match "sg13g2_dfrbp*" [$master getName]]} {
-      set area [expr {$area + $scan_area}]
-    } else {
-      set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] \
-                            * [ord::dbu_to_microns [$master getHeight]]}]
-    }
+    set area [expr {$area + [master_area $master]}]
   }
+  return $area
+}
+
+# The same for a level that is not loaded, read from its netlist, which has
+# one cell instance at the start of a line.
+proc netlist_cell_area {file} {
+  set db [ord::get_db]
+  set area 0.0
+  set channel [open $file]
+  while {[gets $channel line] >= 0} {
+    if {![regexp {^\s*(sg13g2_\w+)\s} $line -> name]} continue
+    set master [$db findMaster $name]
+    if {$master eq "NULL"} {
+      error "$file names $name, which no library holds"
+    }
+    set area [expr {$area + [master_area $master]}]
+  }
+  close $channel
   return $area
 }
 
 proc rows_up {length} {
   format %.2f [expr {ceil($length / 3.78 - 1e-6) * 3.78}]
+}
+
+proc rows_down {length} {
+  format %.2f [expr {floor($length / 3.78 + 1e-6) * 3.78}]
+}
+
+proc sites_up {length} {
+  format %.2f [expr {ceil($length / 0.48 - 1e-6) * 0.48}]
+}
+
+proc sites_down {length} {
+  format %.2f [expr {floor($length / 0.48 + 1e-6) * 0.48}]
 }
 
 # Each place is written to outline.tcl, which later stages and the checks

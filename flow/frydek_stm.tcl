@@ -6,47 +6,39 @@ set sram_masters {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bis
 
 # ---------------------------------------------------------------- floorplan
 # From south to north: the slice row, band 2, tier 2, band 1 and tier 1.
-# The core snaps to whole sites and rows at 10.08 and 11.34. The bands
-# share equally the area that gives the top's starting cells the share
-# below, and the die's height follows.
-set die_width        3520.0
+# The core snaps to whole sites and rows at 10.08 and 11.34, and the die
+# is twice as wide as it is high. The slice row sets the width, and the
+# bands share what the height leaves beside the slices and tiers. The slice
+# is sized so that the bands give the top's starting cells the share below.
 set core_origin      {10.08 11.34}
+set die_margin       10.0
 set band_utilization 0.60
 set tier_height      195.0
 
-# Slices sit 879.84 um apart (1833 sites) from the core's corner, so that
-# every copy lies on the same site and track grid and sees the same
+# Slices sit one slice width and a channel apart from the core's corner, so
+# that every copy lies on the same site and track grid and sees the same
 # TopMetal1 crossings.
-set slice_pitch   879.84
-set slice_places {
-  u_slice0 R0 10.08
-  u_slice1 R0 889.92
-  u_slice2 R0 1769.76
-  u_slice3 R0 2649.6
-}
+# The pitch is also a whole number of TopMetal1 tracks (3.28 um), because
+# the grid snaps the straps that it adds in the channels to those tracks.
+set slice_names      {u_slice0 u_slice1 u_slice2 u_slice3}
+set slice_channel    20.16
+set slice_pitch_step 19.68
 
 # Tier 2 holds the coarse map, each bank centred over its slice. Tier 1
-# is flush with the core's north edge. All pin rows face south, and a
-# tier is a macro's 191.34 um and a halo on its pin side.
+# is flush with the core's north edge and lists its macros from the west,
+# packed towards the corridor at the middle of the die. All pin rows face
+# south, and a tier is a macro's 191.34 um and a halo on its pin side.
 set macro_halo    {4.0 3.66}
-set macro_places {
-  u_cmap_bank0          R0 47.52   tier2
-  u_cmap_bank1          R0 927.36  tier2
-  u_cmap_bank2          R0 1807.2  tier2
-  u_cmap_bank3          R0 2687.04 tier2
-  u_coarse_row_left_lo  R0 30.72   tier1
-  u_coarse_row_left_hi  R0 468.0   tier1
-  u_pyr_sum_left        R0 905.76  tier1
-  u_pyr_sum_right       R0 1830.24 tier1
-  u_coarse_row_right_lo R0 2635.2  tier1
-  u_coarse_row_right_hi R0 3072.48 tier1
-}
+set bank_names    {u_cmap_bank0 u_cmap_bank1 u_cmap_bank2 u_cmap_bank3}
+set tier1_west    {u_pyr_sum_left u_coarse_row_left_hi u_coarse_row_left_lo}
+set tier1_east    {u_pyr_sum_right u_coarse_row_right_lo u_coarse_row_right_hi}
+set tier1_gap     20.16
 
 # Stream ports, clk and rst_n leave north through the corridor between the
 # pyramid sums. The register port, the TAP and scan leave west between the
 # slice row and the core's north edge.
-set corridor      {1690.24 1830.24}
-set pin_layers    {Metal2 Metal4}
+set corridor_width 140.0
+set pin_layers     {Metal2 Metal4}
 
 # ---------------------------------------------------------------- grid
 set rail_width      0.44
@@ -57,9 +49,10 @@ set metal5_width    3.0
 set metal5_pitch    30.0
 set metal5_offset   7.5
 
-# A VDD and VSS pair every 109.98 um, an eighth of the slice pitch.
+# A VDD and VSS pair about every 110 um. The floorplan takes the pitch
+# nearest to this that divides the slice pitch.
 set top1_width      10.0
-set top1_pitch      109.98
+set top1_pitch      110.0
 set top1_offset     27.5
 
 # The chip's ten TopMetal2 via arrays on the centerline, VDD for even k.
@@ -68,6 +61,39 @@ set tap_size        {60.0 30.0}
 set plate_margin    2.0
 set plate_spacing   3.0
 
+# ---------------------------------------------------------------- scan
+# Chains by scan port bit, the edge with their ports, and the depth of the
+# rows that a chain runs along that edge, to and fro. The slices' chains pass through ports 0
+# to 15.
+set scan_edge  left
+set scan_ports {16 17 18 19}
+set scan_row   37.8
+
 # ---------------------------------------------------------------- placement
 set signal_layers   {Metal2 Metal5}
 set place_density   0.60
+
+# ---------------------------------------------------------------- clock tree
+# The SRAMs' clock pins lead the mean flop arrival by this much, taken from
+# a tree net within the reach of their gates and padded with small
+# buffers. Every hold check keeps the margin that hold into the SRAMs
+# needs.
+set cts_root_buffer  sg13g2_buf_16
+set cts_buffers      {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_cluster_size 8
+set macro_clock_lead  0.5
+set macro_clock_reach 400.0
+set macro_clock_pad   sg13g2_buf_2
+set hold_margin      0.1
+
+# ---------------------------------------------------------------- routing
+# Routing capacity kept back on each layer, most on the crowded lower
+# layers, and the antenna ratio margin in percent. Fill is filler cells
+# alone, because the kit's decap cells break Metal1 spacing (M1.b).
+set layer_adjustments {Metal2 0.3 Metal3 0.15 Metal4 0.1 Metal5 0.1}
+set antenna_cell      sg13g2_antennanp
+set antenna_margin    30
+set fill_cells        {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# ---------------------------------------------------------------- repair after routing
+set eco_rounds        2

@@ -24,23 +24,46 @@ if {$level eq "frydek_stm"} {
 }
 
 # ---------------------------------------------------------------- timing libraries
-# Placement is timed at the slow corner only, as the clock tree and hold
-# repair come later. A session of its own reads each other corner.
+# Placement is timed at the slow corner only. From the clock tree on, the
+# stages time the slow and the fast corner together (FLOW_CORNERS), and a
+# session of its own reads each corner of a view (FLOW_CORNER).
+set cell_corners {slow slow_1p08V_125C fast fast_1p32V_m40C typ typ_1p20V_25C}
+set sram_corners {slow slow_1p08V_125C fast fast_1p32V_m55C typ typ_1p20V_25C}
+
+proc corner_libraries {corner} {
+  global kit level sram_masters cell_corners sram_corners
+  set files [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $cell_corners $corner].lib]
+  foreach macro $sram_masters {
+    lappend files $kit/sg13g2_sram/lib/${macro}_[dict get $sram_corners $corner].lib
+  }
+  if {$level eq "frydek_stm"} {
+    lappend files $::env(SLICE_DIR)/stm_slice_$corner.lib
+  }
+  return $files
+}
+
 set corner slow
 if {[info exists ::env(FLOW_CORNER)]} {
   set corner $::env(FLOW_CORNER)
 }
-set cell_corners  {slow slow_1p08V_125C fast fast_1p32V_m40C typ typ_1p20V_25C}
-set sram_corners  {slow slow_1p08V_125C fast fast_1p32V_m55C typ typ_1p20V_25C}
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $cell_corners $corner].lib
-foreach macro $sram_masters {
-  read_liberty $kit/sg13g2_sram/lib/${macro}_[dict get $sram_corners $corner].lib
-}
-if {$level eq "frydek_stm"} {
-  read_liberty $::env(SLICE_DIR)/stm_slice_$corner.lib
+if {[info exists ::env(FLOW_CORNERS)]} {
+  set corners $::env(FLOW_CORNERS)
+  define_corners {*}$corners
+  foreach corner_name $corners {
+    foreach file [corner_libraries $corner_name] {
+      read_liberty -corner $corner_name $file
+    }
+  }
+} else {
+  foreach file [corner_libraries $corner] {
+    read_liberty $file
+  }
 }
 
 # ---------------------------------------------------------------- design
+# The constraints leave scan_en free in every stage of the layout.
+set ::env(SDC_SCAN_FREE) 1
+
 proc load_design {previous} {
   global level level_dir
   if {$previous eq ""} {
@@ -53,10 +76,20 @@ proc load_design {previous} {
   source $::platform/setRC.tcl
 }
 
+# Extracted parasitics reach the timer through a SPEF file.
+proc extract_for_timing {spef} {
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  write_spef $spef
+  read_spef $spef
+}
+
+# Every stage leaves its database, its DEF and its netlist, which the
+# equivalence check can take in place of the synthesized one.
 proc save_stage {name} {
   global level_dir
-  write_db  $level_dir/$name.odb
-  write_def $level_dir/$name.def
+  write_db      $level_dir/$name.odb
+  write_def     $level_dir/$name.def
+  write_verilog $level_dir/$name.v
 }
 
 # ---------------------------------------------------------------- cells

@@ -11,7 +11,21 @@ file mkdir $reports
 # ---------------------------------------------------------------- global placement
 set_routing_layers -signal [join $signal_layers -]
 global_placement -timing_driven -routability_driven -density $place_density
+
+# ---------------------------------------------------------------- scan chains
+source flow/grid_common.tcl
+source flow/netlist_common.tcl
+source flow/scan_stitch.tcl
+set chain_lengths [stitch_scan_chains $scan_ports $scan_edge $scan_row]
+set shortest [tcl::mathfunc::min {*}$chain_lengths]
+set longest  [tcl::mathfunc::max {*}$chain_lengths]
+if {$longest > 1.1 * $shortest} {
+  error "scan chains of $shortest to $longest flops differ by over 10%"
+}
+connect_supplies
+
 place_level_pins
+buffer_ports -inputs -outputs
 global_placement -incremental -timing_driven -routability_driven -density $place_density
 estimate_parasitics -placement
 repair_design

@@ -6,9 +6,11 @@
 # the driver into every arc. Each corner runs in a session of its own, or
 # every view would take the slow corner's clock-to-output.
 set ::env(SDC_NO_DRIVERS) 1
+set ::clock_tree_built 1
 source flow/load.tcl
-load_design 5_place
-estimate_parasitics -placement
+load_design 9_eco
+set_propagated_clock [all_clocks]
+extract_for_timing $level_dir/reports/10_view_$corner.spef
 
 # ---------------------------------------------------------------- views
 set views $::env(SLICE_DIR)

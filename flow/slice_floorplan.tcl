@@ -6,32 +6,80 @@ source flow/load.tcl
 source flow/floorplan_common.tcl
 load_design ""
 
-# ---------------------------------------------------------------- outline
+# ---------------------------------------------------------------- free area
 lassign $macro_halo halo_x halo_y
 set kept_out 0.0
 set macro_top 0.0
-foreach {name orient x y} $macro_places {
+foreach {name orient y} $macro_places {
   set master [[find_macro $name] getMaster]
-  set x1 [expr {max(0.0, $x - $halo_x)}]
-  set x2 [expr {min($die_width, $x + [ord::dbu_to_microns [$master getWidth]] + $halo_x)}]
+  set width  [ord::dbu_to_microns [$master getWidth]]
+  set height [ord::dbu_to_microns [$master getHeight]]
   set y1 [expr {max(0.0, $y - $halo_y)}]
-  set y2 [expr {$y + [ord::dbu_to_microns [$master getHeight]] + $halo_y}]
-  set kept_out [expr {$kept_out + ($x2 - $x1) * ($y2 - $y1)}]
+  set y2 [expr {$y + $height + $halo_y}]
+  set kept_out [expr {$kept_out + ($width + 2 * $halo_x) * ($y2 - $y1)}]
   set macro_top [expr {max($macro_top, $y2)}]
 }
 set cell_area  [starting_cell_area]
-set die_height [rows_up [expr {max($macro_top, ($cell_area / $start_utilization + $kept_out) / $die_width)}]]
-puts [format "cell area %.0f um2, kept out %.0f um2, slice %.2f by %.2f um" \
-  $cell_area $kept_out $die_width $die_height]
-set macro_locations $macro_places
-write_outline {die_height macro_locations}
+set slice_area [expr {$cell_area / $start_utilization + $kept_out}]
 
-set outline [list 0 0 $die_width $die_height]
-initialize_floorplan -die_area $outline -core_area $outline -site CoreSite
+# ---------------------------------------------------------------- width
+# The block's width grows with the slice width and its height falls, so
+# bisection finds the width at which the block is twice as high as wide.
+# The top's settings are read in an interpreter of their own.
+set top_settings [interp create]
+$top_settings eval {source flow/frydek_stm.tcl}
+foreach name {core_origin die_margin band_utilization tier_height slice_names slice_channel
+              slice_pitch_step} {
+  set top_$name [$top_settings eval [list set $name]]
+}
+interp delete $top_settings
+lassign $top_core_origin top_core_x top_core_y
+set slice_count [llength $top_slice_names]
+set top_cell_area [netlist_cell_area $::env(TOP_NETLIST)]
+
+proc block_excess {width} {
+  global slice_count top_core_x top_core_y top_die_margin top_slice_channel
+  global top_band_utilization top_tier_height top_cell_area slice_area
+  set core_width [expr {$slice_count * $width + ($slice_count - 1) * $top_slice_channel}]
+  set bands [expr {$top_cell_area / $top_band_utilization / $core_width}]
+  set block_width  [expr {$core_width + 2 * $top_core_x}]
+  set block_height [expr {$top_core_y + $slice_area / $width + $bands + 2 * $top_tier_height + $top_die_margin}]
+  expr {$block_width - 2.0 * $block_height}
+}
+
+set narrow 100.0
+set wide   10000.0
+while {$wide - $narrow > 0.01} {
+  set middle [expr {($narrow + $wide) / 2.0}]
+  if {[block_excess $middle] < 0.0} {
+    set narrow $middle
+  } else {
+    set wide $middle
+  }
+}
+set pitch_steps [expr {ceil(($wide + $top_slice_channel) / $top_slice_pitch_step - 1e-6)}]
+set die_width   [format %.2f [expr {$pitch_steps * $top_slice_pitch_step - $top_slice_channel}]]
+set core_height [rows_up [expr {max($macro_top, $slice_area / $die_width)}]]
+set die_height  [format %.2f [expr {$core_height + 2 * $core_edge}]]
+puts [format "cell area %.0f um2, kept out %.0f um2, top cells %.0f um2, slice %.2f by %.2f um" \
+  $cell_area $kept_out $top_cell_area $die_width $die_height]
+
+# ---------------------------------------------------------------- places
+set macro_locations {}
+foreach {name orient y} $macro_places {
+  set width [ord::dbu_to_microns [[[find_macro $name] getMaster] getWidth]]
+  lappend macro_locations $name $orient [sites_down [expr {($die_width - $width) / 2.0}]] \
+    [format %.2f [expr {$y + $core_edge}]]
+}
+set clock_pin_x [sites_down [expr {$die_width / 2.0}]]
+write_outline {die_width die_height macro_locations clock_pin_x}
+
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list 0 $core_edge $die_width [expr {$core_edge + $core_height}]] -site CoreSite
 make_level_tracks
 
 # ---------------------------------------------------------------- buffers
-place_macros $macro_places
+place_macros $macro_locations
 cut_macro_rows $macro_halo
 
 # The gaps beside u_buf1 carry the channel's wires to the logic above, so

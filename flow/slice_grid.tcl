@@ -29,10 +29,25 @@ macro_grid buffers [list [find_macro u_buf0] [find_macro u_buf1]]
 
 pdngen
 
+# ---------------------------------------------------------------- die edge
+# Every supply shape stays inside the die, which the top takes as the
+# slice's edge.
+set block [ord::get_db_block]
+set die   [$block getDieArea]
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] ||
+          [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+        error "a $net_name shape at [$box xMin] [$box yMin] lies outside the die"
+      }
+    }
+  }
+}
+
 # ---------------------------------------------------------------- supply pins
 # pdngen pins only the strap ends at the edges. Each pin is widened to its
 # whole strap, so that the abstract offers the top every crossing.
-set block  [ord::get_db_block]
 set metal5 [[ord::get_db_tech] findLayer Metal5]
 set full_width [expr {[ord::microns_to_dbu $die_width] - 1}]
 foreach net_name {VDD VSS} {

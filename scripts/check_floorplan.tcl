@@ -35,6 +35,57 @@ if {$level eq "stm_slice"} {
   }
 }
 
+# ---------------------------------------------------------------- outline
+# The block is twice as wide as it is high, within one site. The slices
+# stand in one row on the core's south edge at one pitch, at most 40 um
+# apart, and the top's macros lie north of them.
+set die  [$block getDieArea]
+set core [$block getCoreArea]
+if {$level eq "frydek_stm"} {
+  set die_x [microns [$die dx]]
+  set die_y [microns [$die dy]]
+  if {abs($die_x - 2.0 * $die_y) > 0.48} {
+    fail [format "die is %.3f by %.3f um, not 2:1 within a site" $die_x $die_y]
+  }
+
+  set slice_boxes {}
+  foreach name $slice_names {
+    set found [find_block_inst $name]
+    if {[llength $found] != 1} {
+      fail "slice $name matches [llength $found] instances"
+      continue
+    }
+    set box [[lindex $found 0] getBBox]
+    lappend slice_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set slice_boxes [lsort -integer -index 0 $slice_boxes]
+  set slice_top 0
+  set pitches {}
+  foreach box $slice_boxes {
+    lassign $box x1 y1 x2 y2
+    if {$y1 != [$core yMin]} {
+      fail [format "a slice at x %.3f starts at y %.3f, not on the core's south edge" [microns $x1] [microns $y1]]
+    }
+    set slice_top [expr {max($slice_top, $y2)}]
+  }
+  foreach left [lrange $slice_boxes 0 end-1] right [lrange $slice_boxes 1 end] {
+    set channel [microns [expr {[lindex $right 0] - [lindex $left 2]}]]
+    if {$channel <= 0.0 || $channel > 40.0} {
+      fail [format "channel of %.3f um between slices, planned above 0 and at most 40" $channel]
+    }
+    lappend pitches [expr {[lindex $right 0] - [lindex $left 0]}]
+  }
+  if {[llength [lsort -unique $pitches]] > 1} {
+    fail "slices stand at unequal pitches: [lmap pitch $pitches {microns $pitch}]"
+  }
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq "stm_slice"} continue
+    if {[[$inst getBBox] yMin] < $slice_top} {
+      fail "[$inst getName] reaches down into the slice row"
+    }
+  }
+}
+
 # ---------------------------------------------------------------- macros
 set places $macro_locations
 if {$level eq "frydek_stm"} {
@@ -82,7 +133,6 @@ if {$level eq "stm_slice"} {
 }
 
 # Every macro lies inside the core, and no two macros or their halos meet.
-set core [$block getCoreArea]
 set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -142,7 +192,6 @@ if {$intruders > 5} {
 }
 
 # ---------------------------------------------------------------- pins
-set die [$block getDieArea]
 proc pin_box {bterm} {
   foreach pin [$bterm getBPins] {
     foreach box [$pin getBoxes] {
@@ -202,6 +251,36 @@ foreach bterm [$block getBTerms] {
 }
 if {$signal_pins == 0} {
   fail "no signal pins"
+}
+
+# The slice's pins follow the settings' order from west to east.
+if {$level eq "stm_slice"} {
+  set ordered {}
+  foreach pattern $pin_order {
+    set matched {}
+    foreach bterm [$block getBTerms] {
+      if {[string match $pattern [$bterm getName]]} {
+        lappend matched [$bterm getName]
+      }
+    }
+    lappend ordered {*}[lsort -dictionary $matched]
+  }
+  set previous ""
+  set misplaced 0
+  foreach name $ordered {
+    set box [pin_box [$block findBTerm $name]]
+    if {$box eq ""} continue
+    set x [expr {[$box xMin] + [$box xMax]}]
+    if {$previous ne "" && $x <= [lindex $previous 1]} {
+      if {[incr misplaced] <= 5} {
+        fail "pin $name lies west of [lindex $previous 0]"
+      }
+    }
+    set previous [list $name $x]
+  }
+  if {$misplaced > 5} {
+    fail "[expr {$misplaced - 5}] more pins out of order"
+  }
 }
 
 # ---------------------------------------------------------------- layers
@@ -284,6 +363,37 @@ if {$level eq "frydek_stm"} {
     }
     if {!$covered} {
       fail "site $k ($own) is not covered by one TopMetal1 plate of its net"
+    }
+  }
+}
+
+# ---------------------------------------------------------------- slice crossings
+# Every slice has the same TopMetal1 straps over it, at the same places
+# from its own corner, so one slice analysis holds for every copy.
+if {$level eq "frydek_stm"} {
+  set top1 [[ord::get_db_tech] findLayer TopMetal1]
+  set patterns {}
+  foreach box $slice_boxes {
+    lassign $box slice_x1 slice_y1 slice_x2 slice_y2
+    set straps {}
+    foreach net_name {VDD VSS} {
+      foreach swire [[$block findNet $net_name] getSWires] {
+        foreach wire [$swire getWires] {
+          if {[$wire isVia] || [$wire getTechLayer] ne $top1 || [$wire getDY] <= [$wire getDX]} continue
+          if {[$wire xMax] <= $slice_x1 || [$wire xMin] >= $slice_x2} continue
+          lappend straps [list $net_name [expr {max([$wire xMin], $slice_x1) - $slice_x1}] \
+            [expr {min([$wire xMax], $slice_x2) - $slice_x1}]]
+        }
+      }
+    }
+    lappend patterns [lsort -unique $straps]
+  }
+  if {[llength [lindex $patterns 0]] == 0} {
+    fail "no TopMetal1 straps cross the slices"
+  }
+  for {set index 1} {$index < [llength $patterns]} {incr index} {
+    if {[lindex $patterns $index] ne [lindex $patterns 0]} {
+      fail "slice $index from the west sees other TopMetal1 straps than slice 0"
     }
   }
 }

@@ -1,0 +1,75 @@
+# ============================================================================
+# check_route.tcl             Router markers, unrouted nets and final slack
+# ============================================================================
+
+set ::clock_tree_built 1
+set ::env(FLOW_CORNERS) "slow fast"
+source flow/load.tcl
+read_def $::env(CHECK_DEF)
+read_sdc constraints/$level.sdc
+set_propagated_clock [all_clocks]
+
+set failures 0
+proc fail {text} {
+  global failures
+  puts "FAIL: $text"
+  incr failures
+}
+
+# ---------------------------------------------------------------- markers
+# The router's own checker, run afresh on the final wires
+set report [file rootname $::env(CHECK_DEF)].drc.rpt
+drt::check_drc -output_file $report
+set markers 0
+if {![file exists $report]} {
+  fail "the checker wrote no report"
+} else {
+  set channel [open $report]
+  while {[gets $channel line] >= 0} {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr markers
+    }
+  }
+  close $channel
+}
+puts "router markers: $markers"
+if {$markers > 0} {
+  fail "$markers router markers, listed in $report"
+}
+
+# ---------------------------------------------------------------- wiring
+# Every signal net with two or more pins carries wire.
+set block [ord::get_db_block]
+set unrouted {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+  set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+  if {$pins >= 2 && [$net getWire] eq "NULL"} {
+    lappend unrouted [$net getName]
+  }
+}
+puts "unrouted nets: [llength $unrouted]"
+if {[llength $unrouted]} {
+  fail "[llength $unrouted] unrouted nets, such as [lrange $unrouted 0 4]"
+}
+
+# ---------------------------------------------------------------- slack
+# Both corners on the extracted wires of the final layout
+read_spef [file rootname $::env(CHECK_DEF)].spef
+foreach corner_name {slow fast} {
+  set setup [sta::worst_slack -max -corner $corner_name]
+  set hold  [sta::worst_slack -min -corner $corner_name]
+  puts [format "%s corner: setup %.3f ns, hold %.3f ns" $corner_name $setup $hold]
+  if {$setup < 0.0} {
+    fail [format "setup slack %.3f ns at the %s corner" $setup $corner_name]
+  }
+  if {$hold < 0.0} {
+    fail [format "hold slack %.3f ns at the %s corner" $hold $corner_name]
+  }
+}
+
+if {$failures} {
+  puts "route check: $failures failures"
+  exit 1
+}
+puts "route check: passed"
