@@ -21,7 +21,7 @@ LEF is the reference.
 ====================== ===================================================
 item                   value
 ====================== ===================================================
-outline                3520 x 1760 um, origin at the south-west corner
+outline                5431.68 x 2715.84 um, origin at the south-west corner
 core                   10 um inside the outline
 signal routing         Metal1 to Metal5
 supply grid            TopMetal1
@@ -40,7 +40,7 @@ edge   span                         pins
 ====== ============================ ============================================
 north  corridor about 140 um wide   clk, rst_n, s_axis_left_*, s_axis_right_*,
        at the centre                m_axis_*
-west   y = 1090 to 1750 um          reg_*, tck, trst_n, tms, tdi, tdo,
+west   y = 1940 to 2703 um          reg_*, tck, trst_n, tms, tdi, tdo,
                                     test_mode, scan_en, scan_in[19:0],
                                     scan_out[19:0]
 ====== ============================ ============================================
@@ -65,16 +65,18 @@ tdo changes on the falling edge of tck.
 ========
 
 The supply grid of the block is made of vertical TopMetal1 straps over the
-whole die, VDD and VSS in pairs at a pitch of 55 or 110 um. The chip connects
-to it only at the ten via array sites below. Each site is 60 x 30 um, centred
-on y = 880 um, and lies over a TopMetal1 landing plate of its net.
+whole die, VDD and VSS in pairs at a pitch of 113.16 um, and two TopMetal1
+buses along the centreline join every strap of a net to its sites. The chip
+connects to it only at the ten via array sites below. Each site is 60 x 30
+um, centred on y = 1357.92 um, and lies over a TopMetal1 landing plate of its
+net.
 
-===== =========================================
+===== ==============================================
 net   site centre x (um)
-===== =========================================
-VDD   176, 880, 1584, 2288, 2992
-VSS   528, 1232, 1936, 2640, 3344
-===== =========================================
+===== ==============================================
+VDD   271.6, 1357.9, 2444.3, 3530.6, 4616.9
+VSS   814.8, 1901.1, 2987.4, 4073.8, 5160.1
+===== ==============================================
 
 The block draws nothing on TopVia2 or TopMetal2, and the chip may route
 TopMetal2 across it. Outside the sites the TopMetal1 below can belong to either

@@ -359,25 +359,31 @@ The row buffers and the coarse map hold no valid data after a BIST run.
 7.1 Die and regions
 -------------------
 
-The block is a 2:1 rectangle with its origin at the south-west corner. The
-first cut is 3520 x 1760 um, and the core lies 10 um inside the die edge. The
-slice outline is sized by the trial synthesis of the slice at a starting
-utilization of 63% of its free area, and the die follows from the slice row
-and the regions of the top. The regions of the first cut are listed below from
-south to north.
+The block is a 2:1 rectangle with its origin at the south-west corner, and
+the core lies about 10 um inside the die edge. The slice outline is sized so
+that the synthesized slice starts at 63% of its free area (the core less its
+macros and their halos), and the die follows from the slice row and the
+regions of the top. At L = 3 the slice outline is 1337.76 x 1927.80 um, whose
+free area of 2,264,572 um2 the 65,178 synthesized cells fill to 62.9% (run
+full-1), and the die is 5431.68 x 2715.84 um, an area of 14.75 mm2. The
+regions are listed below from south to north.
 
-========== ============ ======================================================
-region     y (um)       content
-========== ============ ======================================================
-slice row  10 to 1090   u_slice0 to u_slice3, 860 x 1080 um each, at
-                        x = 10 + 880 k with 20 um between slices
-band 2     1090 to 1225 distributor, coarse-map arbiter and wrappers,
-                        collector, registers, TAP, MBIST control
-tier 2     1225 to 1420 u_cmap_bank0 to u_cmap_bank3, bank k centred over
-                        slice k
-band 1     1420 to 1555 input registers, pyramid builder, coarse matcher
-tier 1     1555 to 1750 coarse rows, running sums and the stream pin corridor
-========== ============ ======================================================
+========== =============== ===================================================
+region     y (um)          content
+========== =============== ===================================================
+slice row  11.3 to 1940.0  u_slice0 to u_slice3 in R0 at x = 10.08 + 1357.92 k,
+                           with 20.16 um between slices
+band 2     1940.0 to 2126.3 distributor, coarse-map arbiter and wrappers,
+                           collector, registers, TAP, MBIST control
+tier 2     2126.3 to 2321.3 u_cmap_bank0 to u_cmap_bank3, bank k centred over
+                           slice k
+band 1     2321.3 to 2507.7 input registers, pyramid builder, coarse matcher
+tier 1     2507.7 to 2702.7 coarse rows, running sums and the stream pin
+                           corridor
+========== =============== ===================================================
+
+The two bands share the height that the slice row and the tiers leave, and
+the top's synthesized cells fill them to 58.4% at the start.
 
 Tier 1 holds, from the west, u_coarse_row_left_lo, u_coarse_row_left_hi,
 u_pyr_sum_left, the stream pin corridor, u_pyr_sum_right,
@@ -408,7 +414,7 @@ edge   span                         pins
 ====== ============================ ============================================
 north  corridor about 140 um wide   clk, rst_n, s_axis_left_*, s_axis_right_*,
        at the centre                m_axis_*
-west   y = 1090 to 1750 um          reg_*, tck, trst_n, tms, tdi, tdo,
+west   y = 1940 to 2703 um          reg_*, tck, trst_n, tms, tdi, tdo,
                                     test_mode, scan_en, scan_in, scan_out
 ====== ============================ ============================================
 
@@ -458,35 +464,38 @@ The top grid consists of vertical TopMetal1 straps over the whole die, the
 slices included, joined by TopVia1 to every slice Metal5 strap that they
 cross. The regions of the top have the same Metal1, Metal4 and Metal5
 structure as the slice. A VDD and VSS pair of TopMetal1 straps has a pitch of
-55 or 110 um. Either pitch divides the 880 um slice pitch, so the four slices
-see the same crossings and one slice analysis holds for every copy.
+113.16 um, one twelfth of the 1357.92 um slice pitch, so the four slices see
+the same crossings and one slice analysis holds for every copy.
 
 8.4 Supply taps
 ---------------
 
 The TopMetal2 straps of the chip reach the block at ten via arrays of 60 x 30
-um on the east-west centreline y = H/2 = 880 um. Array k (k = 0 to 9) is
+um on the east-west centreline y = H/2 = 1357.92 um. Array k (k = 0 to 9) is
 centred at x = (k + 0.5) W/10 and carries VDD for even k and VSS for odd k,
 which gives the centres below.
 
-===== ============== =========================================
+===== ============== ==============================================
 net   arrays k       centre x (um)
-===== ============== =========================================
-VDD   0, 2, 4, 6, 8  176, 880, 1584, 2288, 2992
-VSS   1, 3, 5, 7, 9  528, 1232, 1936, 2640, 3344
-===== ============== =========================================
+===== ============== ==============================================
+VDD   0, 2, 4, 6, 8  271.6, 1357.9, 2444.3, 3530.6, 4616.9
+VSS   1, 3, 5, 7, 9  814.8, 1901.1, 2987.4, 4073.8, 5160.1
+===== ============== ==============================================
 
-The arrays fall differently over each slice, and the arrays at x = 880 and
-2640 straddle the channels between slices. No regular strap pattern puts every
-array over straps of its own net alone. With a 110 um pair pitch the five VDD
-centres lie 22 um apart modulo 110, and with a 55 um pitch every array spans
-straps of both nets. A TopMetal1 landing plate of the array's net is therefore
-drawn under each array and covers it fully. Straps of the other net are cut
-around the plate, and their ends are joined through Metal5. East-west
-TopMetal1 branches run from each plate to nearby straps of the same net, to
-shorten the path of the tap current through Metal5, and they cut the straps of
-the other net in the same way. Plates and branches are drawn in the top grid
-only.
+The arrays fall differently over each slice, and no regular strap pattern
+puts every array over straps of its own net alone. A TopMetal1 landing plate
+of the array's net is therefore drawn under each array and covers it fully.
+It reaches east and west to the nearby straps of its net. Straps of the other
+net are cut around the plate, and their ends stay joined through the Metal5
+straps that they cross.
+
+A TopMetal1 bus of each net runs along the centreline over the width of the
+die, 34 um high and 3 um clear of the plates: VDD north of the arrays and
+VSS south of them. Each plate reaches its own bus, and the straps of the
+other net are cut around a bus as around a plate. The buses feed every strap
+of their net from the arrays, so that no strap depends on current carried
+sideways through a slice's Metal5. Plates and buses are drawn in the top
+grid only.
 
 8.5 IR drop
 -----------
@@ -564,16 +573,18 @@ macro 256x32               416.64 x 118.78  0.049
 14 macros 512x64                            2.101
 4 macros 256x32                             0.198
 all 18 macros                               2.299
-die                        3520 x 1760      6.195
-core                       3500 x 1740      6.090
-slice                      860 x 1080       0.929
-free area of the slice     slice less both  0.629
-                           buffers
-slice cells at 63%                          0.396
+die                        5431.68 x 2715.84 14.752
+slice                      1337.76 x 1927.80 2.579
+free area of the slice     core less both   2.265
+                           buffers, halos
+slice cells at 62.9%                         1.425
 ========================== ================ ==========
 
-The free area of the slice is given before halos, which reduce it on the
-floorplan. At 63% of it the cells of a slice can take up to about 0.40 mm2.
+The first cut of the plan (a 3520 x 1760 um die with 860 x 1080 um slices)
+left 0.40 mm2 for the cells of a slice. The synthesized slice at L = 3 holds
+1.43 mm2 of cells, so the slice outline was grown until they fill 63% of its
+free area, and the die grew with it to keep its 2:1 shape. The outline, the
+free area and the cell area are measured on the floorplan (run full-1).
 
 The regions fit the core as follows.
 
