@@ -38,3 +38,17 @@ name = "stm_slice"
 lef  = "$build/stm_slice/final/stm_slice.lef"
 gds  = "$build/stm_slice/final/stm_slice.gds"
 lib  = { slow = "$build/stm_slice/final/stm_slice_slow.lib", typical = "$build/stm_slice/final/stm_slice_typ.lib", fast = "$build/stm_slice/final/stm_slice_fast.lib" }
+
+# ----------------------------------------------------------------------------
+# Layout additions and allowances
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the scan chains are stitched by location after the first global placement"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches between the clock domains of a scan chain"

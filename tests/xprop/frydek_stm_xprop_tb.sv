@@ -96,7 +96,8 @@ module frydek_stm_xprop_tb;
       check_known("m_axis_tlast", 64'(m_axis_tlast));
       check_known("m_axis_tuser", 64'(m_axis_tuser));
       check_known("m_axis_tdest", 64'(m_axis_tdest));
-      check_known("scan_out", 64'(scan_out));
+      // scan_out is left out: outside shift it shows the last register of
+      // each chain, which may be a data register without reset
     end
   end
 
