@@ -7,10 +7,10 @@
 .PHONY: equiv-slice equiv-top
 
 # ---------------------------------------------------------------- netlists
-# The synthesized netlist by default. A later netlist of the flow, written as
-# Verilog, is proved by naming it (EQUIV_SLICE_NETLIST=build/stm_slice/5_place.v).
-EQUIV_SLICE_NETLIST ?= $(SLICE_OUT)/synth/stm_slice.v
-EQUIV_TOP_NETLIST   ?= $(TOP_OUT)/synth/frydek_stm.v
+# The routed netlist of the final layout by default. Any other netlist of the
+# flow is proved by naming it (EQUIV_SLICE_NETLIST=build/stm_slice/synth/stm_slice.v).
+EQUIV_SLICE_NETLIST ?= $(SLICE_OUT)/final/stm_slice.v
+EQUIV_TOP_NETLIST   ?= $(TOP_OUT)/final/frydek_stm.v
 
 # Stages of the synthesis run only guide the search. Without them the slice
 # takes about three times as long.
