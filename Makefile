@@ -6,6 +6,7 @@ SHELL := /bin/bash
 include flow/flow.mk
 -include tools/equiv.mk
 -include tools/netsim.mk
+-include tools/sta.mk
 
 LEVELS     := stm_slice frydek_stm
 SIGNOFF    ?= signoff
@@ -31,11 +32,11 @@ signoff-bench-top:
 	  --out build/signoff/frydek_stm.bench
 
 signoff-mutants-slice:
-	$(SIGNOFF) run signoff/stm_slice.toml --only mutants -j $(SIGNOFF_J) \
+	$(SIGNOFF) run signoff/stm_slice.toml --only coverage,mutants -j $(SIGNOFF_J) \
 	  --out build/signoff/stm_slice.mutants
 
 signoff-mutants-top:
-	$(SIGNOFF) run signoff/frydek_stm.toml --only mutants -j $(SIGNOFF_J) \
+	$(SIGNOFF) run signoff/frydek_stm.toml --only coverage,mutants -j $(SIGNOFF_J) \
 	  --out build/signoff/frydek_stm.mutants
 
 # Constraints and taps of each placed level
@@ -46,8 +47,10 @@ early-top: $(TOP_OUT)/5_place.odb
 	$(SIGNOFF) run signoff/frydek_stm.toml --early $(TOP_OUT)/5_place.def -j $(SIGNOFF_J)
 
 # ---------------------------------------------------------------- continuous integration
-CI_STEPS := signoff-bench-top signoff-bench-slice slice-synth top-synth equiv-slice equiv-top \
-            slice-place slice-check early-slice top-place top-check early-top
+CI_STEPS := signoff-lock signoff-bench-top signoff-bench-slice signoff-mutants-top \
+            signoff-mutants-slice xprop slice-synth top-synth slice-check slice-check-faults \
+            early-slice top-check top-check-faults early-top slice-check-route top-check-route \
+            equiv-slice equiv-top netsim netsim-faults combined-ir combined-ir-fault
 
 ci:
 	scripts/run_steps.sh $(CI_LOGS) $(CI_STEPS)

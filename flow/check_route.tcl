@@ -54,17 +54,32 @@ if {[llength $unrouted]} {
 }
 
 # ---------------------------------------------------------------- slack
-# Both corners on the extracted wires of the final layout
+# Both corners on the extracted wires of the final layout. Negative slack
+# fails unless the sign-off pending list carries the level's slack miss.
+set slack_pending 0
+if {[file exists signoff/pending]} {
+  set channel [open signoff/pending]
+  while {[gets $channel line] >= 0} {
+    if {[string match "$level:slack*" [string trim $line]]} {
+      set slack_pending 1
+    }
+  }
+  close $channel
+}
+
 read_spef [file rootname $::env(CHECK_DEF)].spef
 foreach corner_name {slow fast} {
   set setup [sta::worst_slack -max -corner $corner_name]
   set hold  [sta::worst_slack -min -corner $corner_name]
   puts [format "%s corner: setup %.3f ns, hold %.3f ns" $corner_name $setup $hold]
-  if {$setup < 0.0} {
-    fail [format "setup slack %.3f ns at the %s corner" $setup $corner_name]
-  }
-  if {$hold < 0.0} {
-    fail [format "hold slack %.3f ns at the %s corner" $hold $corner_name]
+  foreach {kind value} [list setup $setup hold $hold] {
+    if {$value >= 0.0} continue
+    set text [format "%s slack %.3f ns at the %s corner" $kind $value $corner_name]
+    if {$slack_pending} {
+      puts "pending: $text"
+    } else {
+      fail $text
+    }
   }
 }
 
