@@ -18,5 +18,8 @@ read_def $::env(PICTURE_DEF)
 
 # ---------------------------------------------------------------- image
 # Signal wires are hidden, so that the grid, the macros and the rows show.
-save_image -width 2400 -display_option {Nets/Signal false} \
+if {![info exists ::env(PICTURE_WIDTH)]} {
+  set ::env(PICTURE_WIDTH) 2400
+}
+save_image -width $::env(PICTURE_WIDTH) -display_option {Nets/Signal false} \
   -display_option {Nets/Clock false} $::env(PICTURE)
