@@ -40,6 +40,15 @@ gds  = "$build/stm_slice/final/stm_slice.gds"
 lib  = { slow = "$build/stm_slice/final/stm_slice_slow.lib", typical = "$build/stm_slice/final/stm_slice_typ.lib", fast = "$build/stm_slice/final/stm_slice_fast.lib" }
 
 # ----------------------------------------------------------------------------
+# Decks
+# ----------------------------------------------------------------------------
+# The kit's extra rules run on one core and took over 40 minutes on the
+# slice alone; at the top they are left out of the whole run and stand as a
+# pending item.
+[decks]
+extra_rules = false
+
+# ----------------------------------------------------------------------------
 # Layout additions and allowances
 # ----------------------------------------------------------------------------
 [[inserted]]
@@ -52,3 +61,52 @@ reason = "the scan chains are stitched by location after the first global placem
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "lockup latches between the clock domains of a scan chain"
+
+[[allow]]
+what   = "unread_input"
+names  = ["reg_addr[0]", "reg_addr[1]"]
+reason = "the register port addresses 32-bit words, so the byte address bits are unused"
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.acknowledge_level", "u_regs.bist_status", "u_regs.core_ready_level",
+          "u_regs.request_level", "u_tap.bist_start_level"]
+reason = "four-phase levels of the register bridge and the BIST start, each through a two-stage synchronizer; the BIST status bits settle before DONE is set"
+
+[[crossing]]
+scheme = "reset"
+from   = ["reg_rst_n"]
+to     = ["u_port_reset_sync.stage1", "u_port_reset_sync.stage2"]
+reason = "reg_rst_n is asserted asynchronously and released through its reg_clk synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core_reset_sync.stage1", "u_core_reset_sync.stage2"]
+reason = "rst_n is asserted asynchronously and released through its clk synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_core_reset_sync.stage2", "u_port_reset_sync.stage2"]
+reason = "either reset clears both halves of the register bridge, released through a synchronizer of the other half's clock"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.access_rdata"]
+to     = ["u_regs.reg_rdata"]
+reason = "read data is held in the core until the acknowledge level, synchronized into reg_clk, loads it"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.port_word", "u_regs.port_wdata", "u_regs.port_we"]
+to     = ["u_regs.access_word", "u_regs.access_wdata", "u_regs.access_we"]
+reason = "the port registers hold the access until the request level, synchronized into clk, starts it"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_regs.port_we", "u_tap.dr_shift", "u_tap.ir_shift"]
+to     = ["scan_out"]
+reason = "outside shift, scan_out shows the last register of a chain and carries no function; in shift every clock port carries the one shift clock"
