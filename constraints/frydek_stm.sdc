@@ -52,7 +52,14 @@ if {![info exists ::env(SDC_SCAN_FREE)] || !$::env(SDC_SCAN_FREE)} {
 # ---------------------------------------------------------------- drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
-set_load 0.010 [get_ports {m_axis_*}]
+if {$block_mode eq "func"} {
+  set_load 0.010 [get_ports {m_axis_*}]
+}
+
+# Transitions are held to 1 ns, well inside the cells' own limits, because
+# a weak cell on a long wire moves by far more than the wire between the
+# nominal and the maximum extraction.
+set_max_transition 1.0 [current_design]
 
 source /opt/signoff/sdc.tcl
 set clk_reference     [at_mean_arrival clk]

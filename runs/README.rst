@@ -70,6 +70,31 @@ that decided something is linked in the last column.
      - -
      - -
      - trial_synthesis
+   * - full-1
+     - stm_slice
+     - 3
+     - signed off (FAIL)
+     - -0.234
+     - -0.98
+     - +0.072
+     - 0
+     - 0
+     - 1,928,153
+     - full_1
+   * - full-1
+     - frydek_stm
+     - 3
+     - signed off (FAIL)
+     - -0.314
+     - -1.41
+     - +0.135
+     - 0
+     - 0
+     - 12,801,946
+     - full_1
 
-Hold is before the clock tree and is repaired after it. A dash marks a
-figure that the run did not produce.
+Hold is before the clock tree and is repaired after it, except in run
+full-1, whose slack is sign-off's (func mode; hold at the fast corner for
+the slice and from the flow for the top) and whose area is the standard
+cell area with filler cells. DRC is the router's. A dash marks a figure that
+the run did not produce.

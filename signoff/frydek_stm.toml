@@ -68,6 +68,23 @@ names  = ["reg_addr[0]", "reg_addr[1]"]
 reason = "the register port addresses 32-bit words, so the byte address bits are unused"
 
 # ----------------------------------------------------------------------------
+# Port budgets beyond the specification's
+# ----------------------------------------------------------------------------
+# In func the tester neither drives nor reads the scan ports, so they take
+# no share of the cycle outside the block. trst_n is timed against tck like
+# the other TAP inputs.
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+
+[[timing.port]]
+name     = ["trst_n"]
+modes    = ["func"]
+input_ns = [0.0, 20.0]
+
+# ----------------------------------------------------------------------------
 # Clock-domain crossings
 # ----------------------------------------------------------------------------
 [[crossing]]
