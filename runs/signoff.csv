@@ -1,0 +1,27 @@
+name,figure,value
+frydek_stm,bench_fill_duty0,0.175
+frydek_stm,bench_fill_duty1,0.247
+frydek_stm,bench_fill_duty2,0.25
+frydek_stm,bench_fill_duty3,0.253
+frydek_stm,bench_jump_stalls0,2764
+frydek_stm,bench_jump_stalls1,7912
+frydek_stm,bench_jump_stalls2,7912
+frydek_stm,bench_jump_stalls3,7912
+frydek_stm,bench_lanes,3
+frydek_stm,bench_power_end_ns,485297
+frydek_stm,bench_power_start_ns,85244.5
+frydek_stm,bench_row_cycles,1707
+frydek_stm,bench_tilted_row_cycles,1707
+stm_slice,bench_fill_duty0,0.175
+stm_slice,bench_fill_duty1,0.247
+stm_slice,bench_fill_duty2,0.25
+stm_slice,bench_fill_duty3,0.253
+stm_slice,bench_jump_stalls0,2764
+stm_slice,bench_jump_stalls1,7912
+stm_slice,bench_jump_stalls2,7912
+stm_slice,bench_jump_stalls3,7912
+stm_slice,bench_lanes,3
+stm_slice,bench_power_end_ns,485297
+stm_slice,bench_power_start_ns,85244.5
+stm_slice,bench_row_cycles,1707
+stm_slice,bench_tilted_row_cycles,1707
