@@ -146,6 +146,7 @@ if {$block_mode eq "func"} {
   # stable by handshake. Each crossing is bounded to one core period so
   # that the data settles before the synchronized strobe can read it.
   foreach {launch capture} {clk reg_clk reg_clk clk clk tck tck clk} {
+    # Crossing data settles within one core period
     set_max_delay 7.8125 -ignore_clock_latency -from [get_clocks $launch] -to [get_clocks $capture]
     # Hold between unrelated clocks has no meaning across a synchronizer
     set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
