@@ -164,7 +164,8 @@ those of the block specification unless the block interface is named.
 ===========================
 
 The cases of the second review of the plan are listed below. The fixes of S1
-and S2 are in the specification but not yet in the layout.
+and S2 are in the top grid of the layout. S2 is still open, because the
+combined solve of run full-1 reads above the limit.
 
 .. list-table::
    :header-rows: 1
@@ -188,9 +189,10 @@ and S2 are in the specification but not yet in the layout.
      - A TopMetal1 landing plate of the array's net is drawn under each
        array. Straps of the other net are cut around it and joined again
        through Metal5 (8.4).
-     - planned (a check that each array site lies over TopMetal1 of its
-       own net alone). The sign-off grid, drc and lvs checks cannot see this
-       fault.
+     - check_floorplan and the combined IR solve, which reject an array
+       site over TopMetal1 of the other net or over none of its own (seen
+       failing on a top without its VDD plates). The sign-off grid, drc and
+       lvs checks cannot see this fault.
    * - S2
      - u_slice2 spans x = 1770 to 2630 um and has one VDD array, at 2288,
        which lands on one or two of its about 16 VDD straps. The other straps
@@ -203,9 +205,13 @@ and S2 are in the specification but not yet in the layout.
      - serious
      - One resistive solve of both levels, with the Metal5 of the slices
        included and the ten arrays as the only sources, is the binding IR
-       figure. East-west TopMetal1 branches join each array to nearby straps
-       of its net (8.4, 8.5).
-     - combined IR of both levels: planned
+       figure. A TopMetal1 bus of each net along the tap line joins every
+       strap of the net to its arrays (8.4, 8.5).
+     - combined IR solve of both levels (make combined-ir). On the placed
+       trial it went from 50 to 21 mV with the buses (assumed powers). On
+       the final layouts of run full-1 it reads 145 mV on VDD and 36 mV on
+       VSS, with most of the drop in the slices away from the array that
+       feeds them, so the case stays open.
    * - S3
      - At L = 8 a row takes 640 cycles and the goal allows 652.8. At a row
        start the 32 right stacks in the window all belong to the old row, and
@@ -258,8 +264,7 @@ and S2 are in the specification but not yet in the layout.
 4 Tests
 =======
 
-The tests named above are listed below with their state. The tables name
-tests and record no results.
+The tests named above are listed below with their state after run full-1.
 
 .. list-table::
    :header-rows: 1
@@ -270,34 +275,26 @@ tests and record no results.
      - State
    * - workload, frame, tilted, backpressure, regs, tap, resets, markers
      - runs of the testbench tb/frydek_stm_tb.sv
-     - not run on the complete design
-   * - a_bist_enable_quiet
-     - assertion in stm_sram_control
-     - in the RTL, not run on the complete design
-   * - coarse-map fetch within six cycles
-     - assertion in stm_coarse_fetch
-     - not run on the complete design
+     - pass on the RTL, and on the netlists in sign-off's gatesim
+   * - a_bist_enable_quiet, coarse-map fetch within six cycles
+     - assertions in stm_sram_control and stm_coarse_fetch
+     - held in every run of the bench
    * - check_floorplan, utilization
      - scripts of the layout flow
-     - not run on the complete design
-   * - placement, macros, slack, gatesim, power, ir
-     - sign-off checks
-     - not run
+     - pass (62.9% of the slice's free area)
+   * - sign-off checks of both levels
+     - whole sign-off runs
+     - run full-1, misses listed in the sign-off pending list
    * - combined IR of both levels
      - resistive solve with the ten arrays as sources
-     - planned
+     - built, reads above the limit
    * - flat timing of both levels
      - timing run of the top with the slice netlists and parasitics
-     - planned
-   * - array site check
-     - check of the TopMetal1 under the ten array sites
-     - planned
+     - built, func setup -0.015 ns and shift hold misses
    * - macro duty and macro power
      - report from the workload activity
-     - planned
+     - fill duty from the bench; the buffers are counted at one access
+       every cycle in the slice's power settings
    * - scan shift simulation
-     - simulation of every chain
-     - planned, after scan stitching
-   * - global route of the slice
-     - layout run at the floorplan stage
-     - planned
+     - simulation of every chain on the final netlists
+     - passes (40 of 40)
