@@ -88,7 +88,37 @@ u_window.g_second_run.pick_second_rows[0] to operand_right_stack[135].
 4 Sign-off of the top
 =====================
 
-See section 6.
+The whole run of the top, with the kit's extra DRC rules left out, was
+stopped after 90 minutes, before drc, mutants and the record check had
+ended. The top's mutants passed their bars in a separate run (coverage and
+mutants only). The checks that ended gave the results below.
+
+.. code-block:: text
+
+   PASS  lock, design, size, antenna, grid, equiv, bench, placement,
+         parasitics, corners, routing, coverage, clocks, constrained, rtl,
+         power, ir, gatesim, macros
+   FAIL  structure    reg_addr[1:0] unread (now allowed: word addresses)
+   FAIL  crossings    105 crossings not listed (now listed with schemes)
+   FAIL  electrical   SRAM A_DIN slew 0.699 ns (at most 0.595), one pin
+                      at 300 fF
+   FAIL  slack        func setup -0.314 ns into u_cmap_bank3 A_DIN; shift
+                      hold -2.70 ns, output hold -2.33 ns, removal -2.12 ns
+   FAIL  exceptions   one delay bound without a reason beside it (given)
+   FAIL  sdc          scan ports and trst_n without a func budget in the
+                      configuration (given), stream load in shift (mended)
+   ERROR lvs          the slice is not signed off, so its inside is unshown
+
+The top's own cells drew 29.0 mW over the workload's window. The shift
+misses come from the reg_clk and tck trees, which end about 3 ns before the
+clk tree while shift drives all three from one clock.
+
+The combined IR solve of both levels (make combined-ir, top 29.0 mW, each
+slice 83.4 mW, times 1.25) reads 135 mV on VDD and 34 mV on VSS against
+its 24 mV limit on the final layouts, with the low drop only around the array nearest each slice. The
+same solve on the placed top with the slice of the clock-tree stage read
+21 mV with buses at assumed powers, so the cause lies between those inputs
+and is not found yet.
 
 5 Own checks
 ============
