@@ -47,6 +47,14 @@ module frydek_stm_tb;
   localparam int          MBIST_REFUSED   = 2;
   localparam int          MBIST_PASS      = 3;
 
+  // ---------------------------------------------------------------- BIST run
+  // Ten accesses per word of the 512-word groups and six cycles of enable
+  // lead and tail. The start and status crossings are not specified, so the
+  // bench allows them 1 us together with its polling step of seven TCK
+  // periods. An element lost or added moves the end by 4 us.
+  localparam int          BIST_RUN_CYCLES   = 10 * 512 + 6;
+  localparam realtime     BIST_ALLOWANCE_NS = 1000.0;
+
   // ---------------------------------------------------------------- reset lengths
   localparam realtime CORE_RESET_NS     = 112.0;
   localparam realtime REGISTER_RESET_NS = 112.0;
@@ -231,8 +239,10 @@ module frydek_stm_tb;
   int pass_rows;
 
   // ---------------------------------------------------------------- TAP
-  int tap_epoch;
-  int tap_edges;
+  int      tap_epoch;
+  int      tap_edges;
+  realtime tap_capture_time;
+  realtime tap_update_time;
 
   // ---------------------------------------------------------------- resets
   bit      reset_done;
@@ -351,6 +361,21 @@ module frydek_stm_tb;
       end
     endtask
 
+    // Random rows in which every left stack is copied to the right column of
+    // the given candidate of its band, so that this candidate wins. Where two
+    // pixels meet on one column, the later one keeps it.
+    task make_matched_frame(int rows, int candidate);
+      make_random_frame(rows);
+      for (int y = 0; y < rows; y++) begin
+        for (int x = 0; x < COLUMNS; x++) begin
+          int column = x - model::band_start(int'(map_rows[y >> 2][x >> 2])) - candidate;
+          if (column >= 0) begin
+            right_image[y][column] = left_image[y][x];
+          end
+        end
+      end
+    endtask
+
     task make_flat_map(int value);
       for (int yc = 0; yc < FRAME_COARSE; yc++) begin
         for (int xc = 0; xc < COARSE_COLUMNS; xc++) begin
@@ -385,6 +410,41 @@ module frydek_stm_tb;
           int period = (yc % 2 == 0) ? 8 : 1;
           map_rows[yc][xc] = map_t'(((xc / period) % 2 == 0) ? 8 : 56);
         end
+      end
+    endtask
+
+    // Band start falls by 4 every coarse cell, from 96 to 4, and then jumps
+    // back to 96. Each coarse row starts five cells further on.
+    task make_steep_map();
+      for (int yc = 0; yc < FRAME_COARSE; yc++) begin
+        for (int xc = 0; xc < COARSE_COLUMNS; xc++) begin
+          map_rows[yc][xc] = map_t'(56 - 2 * ((xc + 5 * yc) % 24));
+        end
+      end
+    endtask
+
+    // Band start 4c + 2 in cells c = 0 to 23, which puts pixel 4c + 2 on
+    // its own column
+    task make_edge_map();
+      for (int yc = 0; yc < FRAME_COARSE; yc++) begin
+        for (int xc = 0; xc < COARSE_COLUMNS; xc++) begin
+          map_rows[yc][xc] = map_t'(xc < 24 ? 2 * xc + 9 : 24);
+        end
+      end
+    endtask
+
+    // Every pixel on its own column has the same left stack, and column 0
+    // holds its complement. The only valid candidate of such a pixel then
+    // has the lowest score, and a candidate left of column 0 that was
+    // wrongly taken as valid would win.
+    task make_edge_frame(int rows);
+      stack_t anchor = 64'h10F0_3CC3_5AA5_E01F;
+      make_random_frame(rows);
+      for (int y = 0; y < rows; y++) begin
+        for (int c = 0; c < 24; c++) begin
+          left_image[y][4 * c + 2] = anchor;
+        end
+        right_image[y][0] = ~anchor;
       end
     endtask
 
@@ -749,6 +809,8 @@ module frydek_stm_tb;
       tap_step(epoch, 1'b0, 1'b0, out);
     endtask
 
+    // The register is captured on the third rising edge and updated on the
+    // last one, and both edges are kept for the BIST timing checks
     task tap_dr(int width, logic [31:0] data_in, output logic [31:0] data_out);
       int   epoch = tap_epoch;
       logic out;
@@ -756,12 +818,14 @@ module frydek_stm_tb;
       tap_step(epoch, 1'b1, 1'b0, out);
       tap_step(epoch, 1'b0, 1'b0, out);
       tap_step(epoch, 1'b0, 1'b0, out);
+      tap_capture_time = $realtime;
       for (int i = 0; i < width; i++) begin
         tap_step(epoch, i == width - 1, data_in[i], out);
         data_out[i] = out;
       end
       tap_step(epoch, 1'b1, 1'b0, out);
       tap_step(epoch, 1'b0, 1'b0, out);
+      tap_update_time = $realtime;
     endtask
 
     task tap_instruction(logic [3:0] code);
@@ -1238,6 +1302,13 @@ module frydek_stm_tb;
       for (int k = 0; k < SLICES; k++) begin
         reg_expect(ADDRESS_STALLS + 16'(4 * k), 32'h0, '1, $sformatf("STALLS%0d, tilted map", k));
       end
+
+      // Pixels 4c + 2 of slice 0 have their band start at their own column,
+      // so candidate 0 meets column 0 and the others lie left of the image.
+      make_edge_map();
+      make_edge_frame(4);
+      preload_map(1);
+      run_pass(2, 4, 0, "band start at the pixel's own column");
       reg_expect(ADDRESS_ERRORS, 32'h0, '1, "ERRORS after the tilted runs");
     endtask
 
@@ -1252,6 +1323,16 @@ module frydek_stm_tb;
       // long pauses fill the collector, so the slices and inputs are held too
       output_policy(35, 4, 500);
       run_pass(2, 4, 25, "pass two with backpressure");
+
+      // A falling band makes the pixels in flight span more than the window,
+      // and a slow output holds each pixel before its first candidate. The
+      // last candidate of every band wins, so a column that leaves the window
+      // before its pixel has used it changes the result.
+      make_steep_map();
+      make_matched_frame(4, CANDIDATES - 1);
+      preload_map(1);
+      output_policy(5, 0, 1);
+      run_pass(2, 4, 0, "pass two on a falling band with a slow output");
       output_policy(100, 0, 1);
       reg_expect(ADDRESS_ERRORS, 32'h0, '1, "ERRORS after backpressure");
     endtask
@@ -1408,8 +1489,11 @@ module frydek_stm_tb;
       logic [31:0] value;
       logic [15:0] status;
       logic [3:0]  captured;
-      bit          seen_busy;
-      realtime     deadline;
+      int          busy_captures;
+      realtime     run_start;
+      realtime     run_end;
+      realtime     done_time;
+      bit          polling;
 
       // IDCODE on the first edges after trst_n, at its minimum length
       tap_reset_and_identify(TAP_RESET_NS, "after trst_n");
@@ -1461,6 +1545,8 @@ module frydek_stm_tb;
       // BIST while idle, with trst_n and a refused pass start in its run
       mbist_start_level(1'b0);
       mbist_start_level(1'b1);
+      run_start = tap_update_time;
+      run_end   = run_start + BIST_RUN_CYCLES * clk_period_ns;
       mbist_status(status);
       if (status[MBIST_BUSY] !== 1'b1) begin
         fail($sformatf("MBIST_STATUS right after the start: %h, expected BUSY", status));
@@ -1471,19 +1557,38 @@ module frydek_stm_tb;
       reg_expect(ADDRESS_ERRORS, ERROR_START, '1, "ERRORS after a pass start during BIST");
       reg_write(ADDRESS_ERRORS, ERROR_START);
       tap_reset_and_identify(TAP_RESET_NS, "trst_n during BIST");
-      seen_busy = 1'b0;
-      deadline  = $realtime + 1.5e6;
-      mbist_status(status);
-      while (status[MBIST_DONE] !== 1'b1 && $realtime <= deadline) begin
-        if (status[MBIST_BUSY] === 1'b1) begin
-          seen_busy = 1'b1;
+
+      // Run length. Every capture inside the engines' 5126 cycles shows the
+      // run busy, and DONE is seen by the end of the allowance.
+      tap_instruction(IR_MBIST_STATUS);
+      busy_captures = 0;
+      done_time     = 0.0;
+      polling       = 1'b1;
+      while (polling) begin
+        tap_dr(2, 32'h0, value);
+        if (tap_capture_time < run_end) begin
+          if (value[1:0] !== 2'b01) begin
+            fail($sformatf("BIST status %b at %0.0f ns into a run of %0.0f ns", value[1:0],
+                           tap_capture_time - run_start, run_end - run_start));
+          end
+          busy_captures++;
+        end else if (value[MBIST_DONE] === 1'b1) begin
+          done_time = tap_capture_time;
+          polling   = 1'b0;
+        end else if ($realtime > run_end + BIST_ALLOWANCE_NS) begin
+          fail($sformatf("BIST not done %0.0f ns after the start, %0.0f ns after the run",
+                         tap_capture_time - run_start, tap_capture_time - run_end));
+          polling = 1'b0;
         end
-        #2000.0;
-        mbist_status(status);
       end
-      if (!seen_busy) begin
-        fail("BUSY not seen after trst_n during BIST");
+      if (busy_captures == 0) begin
+        fail("no capture of the BIST status inside the run after trst_n");
       end
+      if (done_time > 0.0) begin
+        note($sformatf("BIST done seen %0.1f ns after the engines' %0d cycles",
+                       done_time - run_end, BIST_RUN_CYCLES));
+      end
+      mbist_status(status);
       if (status !== 16'h000A) begin
         fail($sformatf("MBIST_STATUS at the end of BIST %h, expected DONE and PASS (000A)",
                        status));
