@@ -42,10 +42,11 @@ if {$block_mode eq "shift"} {
 } else {
   set scan_level 0
 }
-set_case_analysis $scan_level [get_ports test_mode]
-# The layout leaves scan_en free, so that its repair buffers the enable
-# and holds the shift paths between flops.
-if {![info exists ::env(SDC_SCAN_FREE)] || !$::env(SDC_SCAN_FREE)} {
+# The layout leaves test_mode and scan_en free, so that its repairs buffer
+# both and hold the shift paths between flops.
+set layout_reading [expr {[info exists ::env(SDC_SCAN_FREE)] && $::env(SDC_SCAN_FREE)}]
+if {!$layout_reading} {
+  set_case_analysis $scan_level [get_ports test_mode]
   set_case_analysis $scan_level [get_ports scan_en]
 }
 
@@ -137,8 +138,11 @@ if {$block_mode eq "func"} {
   set_input_delay {*}$clk_reference     0.0 [get_ports rst_n]
   set_input_delay {*}$reg_clk_reference 0.0 [get_ports reg_rst_n]
   set_max_delay 7.8125 -ignore_clock_latency -from $reset_ports
-  # Asynchronous reset inputs have no clock to hold against
-  set_false_path -hold -from $reset_ports
+  # Asynchronous reset inputs have no clock to hold against. The layout
+  # keeps their removal checks, which shift times with one clock.
+  if {!$layout_reading} {
+    set_false_path -hold -from $reset_ports
+  }
 
   # -------------------------------------------------------------- crossings
   # The register bridge and the BIST start and status cross between clk and
@@ -148,7 +152,11 @@ if {$block_mode eq "func"} {
   foreach {launch capture} {clk reg_clk reg_clk clk clk tck tck clk} {
     # Crossing data settles within one core period
     set_max_delay 7.8125 -ignore_clock_latency -from [get_clocks $launch] -to [get_clocks $capture]
-    # Hold between unrelated clocks has no meaning across a synchronizer
-    set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
+    # Hold between unrelated clocks has no meaning across a synchronizer.
+    # The layout keeps these hold checks, because in shift one clock drives
+    # all three ports and the same paths are timed for hold.
+    if {!$layout_reading} {
+      set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
+    }
   }
 }

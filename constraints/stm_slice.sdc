@@ -31,10 +31,11 @@ if {$slice_mode eq "shift"} {
 } else {
   set scan_level 0
 }
-set_case_analysis $scan_level [get_ports test_mode]
-# The layout leaves scan_en free, so that its repair buffers the enable
-# and holds the shift paths between flops.
-if {![info exists ::env(SDC_SCAN_FREE)] || !$::env(SDC_SCAN_FREE)} {
+# The layout leaves test_mode and scan_en free, so that its repairs buffer
+# both and hold the shift paths between flops.
+set layout_reading [expr {[info exists ::env(SDC_SCAN_FREE)] && $::env(SDC_SCAN_FREE)}]
+if {!$layout_reading} {
+  set_case_analysis $scan_level [get_ports test_mode]
   set_case_analysis $scan_level [get_ports scan_en]
 }
 
@@ -45,6 +46,11 @@ if {![info exists ::env(SDC_NO_DRIVERS)] || !$::env(SDC_NO_DRIVERS)} {
   set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 }
 set_load 0.020 [all_outputs]
+
+# Transitions are held to 1 ns, well inside the cells' own limits, because
+# a weak cell on a long wire moves by far more than the wire between the
+# nominal and the maximum extraction.
+set_max_transition 1.0 [current_design]
 
 source /opt/signoff/sdc.tcl
 set clk_reference [at_mean_arrival clk]

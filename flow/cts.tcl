@@ -5,6 +5,7 @@
 source flow/load.tcl
 source flow/floorplan_common.tcl
 source flow/netlist_common.tcl
+source flow/scan_stitch.tcl
 load_design 5_place
 set reports $level_dir/reports
 file mkdir $reports
@@ -56,6 +57,25 @@ proc rise_arrival {pin} {
   get_property [get_pins $pin] arrival_max_rise
 }
 
+# A buffer in front of one clock pin, and its removal
+proc pad_pin {iterm cell name} {
+  set box [$iterm getBBox]
+  set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  insert_buffer -buffer_cell $cell -load_pins [list [pin_name $iterm]] -location [list $x $y] \
+    -buffer_name $name -net_name $name
+}
+
+proc unpad_pin {iterm} {
+  set pad [[net_driver [$iterm getNet]] getInst]
+  set pad_net [$iterm getNet]
+  set tree_net [[$pad findITerm A] getNet]
+  $iterm disconnect
+  $iterm connect $tree_net
+  odb::dbInst_destroy $pad
+  odb::dbNet_destroy $pad_net
+}
+
 # Nets of the clk tree ahead of any gate, with their drivers
 proc tree_nets {port} {
   set block [ord::get_db_block]
@@ -102,10 +122,12 @@ proc distance {iterm_a iterm_b} {
   ord::dbu_to_microns [expr {abs($xa - $xb) + abs($ya - $yb)}]
 }
 
+# Flops on the rising edge of clk
 proc flop_mean_arrival {} {
   set arrivals {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] eq "sg13g2_sdfrbpq_1"} {
+    if {[[$inst getMaster] getName] eq "sg13g2_sdfrbpq_1"
+        && [clock_source [$inst findITerm CLK]] eq {clk rise}} {
       lappend arrivals [rise_arrival [pin_name [$inst findITerm CLK]]]
     }
   }
@@ -194,19 +216,11 @@ foreach {macro_pin gate_pin} $macro_gates {
   for {set pads 0} {$pads < 4} {incr pads} {
     set miss [expr {[rise_arrival [pin_name $macro_pin]] - $flop_mean + $macro_clock_lead}]
     if {$miss > -0.05} break
-    insert_buffer -buffer_cell $macro_clock_pad -load_pins [list [pin_name $gate_pin]] \
-      -location [lmap value [$gate getLocation] {ord::dbu_to_microns $value}] \
-      -buffer_name macro_clock_pad -net_name macro_clock_pad
+    pad_pin $gate_pin $macro_clock_pad macro_clock_pad
     estimate_parasitics -placement
     set padded [expr {[rise_arrival [pin_name $macro_pin]] - $flop_mean + $macro_clock_lead}]
     if {abs($padded) >= abs($miss)} {
-      set pad [[net_driver [$gate_pin getNet]] getInst]
-      set pad_net [$gate_pin getNet]
-      set tree_net [[$pad findITerm A] getNet]
-      $gate_pin disconnect
-      $gate_pin connect $tree_net
-      odb::dbInst_destroy $pad
-      odb::dbNet_destroy $pad_net
+      unpad_pin $gate_pin
       estimate_parasitics -placement
       break
     }
@@ -215,6 +229,64 @@ foreach {macro_pin gate_pin} $macro_gates {
 foreach {macro_pin gate_pin} $macro_gates {
   puts [format "%s clock on %s leads the flops by %.3f ns" [[$macro_pin getInst] getName] \
     [[$gate_pin getNet] getName] [expr {$flop_mean - [rise_arrival [pin_name $macro_pin]]}]]
+}
+
+# ---------------------------------------------------------------- slice clocks
+# The tree builder balances the top's flops against the latest flop in a
+# slice, as its timing view gives it. Each slice's clock pin gets buffers,
+# one at a time, until its flops' mean arrival meets the top's flops.
+if {$level eq "frydek_stm"} {
+  source $::env(SLICE_DIR)/stm_slice_clock.tcl
+  lassign [flop_mean_arrival] flop_mean
+  foreach name $slice_names {
+    set pin [[$block findInst $name] findITerm clk]
+    for {set pads 0} {$pads < 12} {incr pads} {
+      set lag [expr {$flop_mean - [rise_arrival [pin_name $pin]] - $slice_flop_latency}]
+      if {$lag < 0.03} break
+      pad_pin $pin $slice_clock_pad slice_clock_pad
+      estimate_parasitics -placement
+      set padded [expr {$flop_mean - [rise_arrival [pin_name $pin]] - $slice_flop_latency}]
+      if {abs($padded) >= abs($lag)} {
+        unpad_pin $pin
+        estimate_parasitics -placement
+        break
+      }
+    }
+    puts [format "%s flops %.3f ns from the top's mean, %d pads" $name \
+      [expr {[rise_arrival [pin_name $pin]] + $slice_flop_latency - $flop_mean}] $pads]
+  }
+}
+
+# ---------------------------------------------------------------- other clocks
+# In shift one tester clock drives every clock port, so the small trees of
+# the other clocks are delayed at their roots until their flops meet the
+# mean arrival of the clk flops. Scan then crosses between them like any
+# path within one clock.
+proc port_mean_arrival {port} {
+  set arrivals {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq "sg13g2_sdfrbpq_1"
+        && [clock_source [$inst findITerm CLK]] eq [list $port rise]} {
+      lappend arrivals [rise_arrival [pin_name [$inst findITerm CLK]]]
+    }
+  }
+  expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
+}
+
+lassign [flop_mean_arrival] flop_mean
+foreach clock [all_clocks] {
+  set port [get_name [lindex [get_property $clock sources] 0]]
+  if {$port eq "clk"} continue
+  set root [[[ord::get_db_block] findBTerm $port] getNet]
+  for {set pads 0} {$pads < $root_pad_limit} {incr pads} {
+    set lag [expr {$flop_mean - [port_mean_arrival $port]}]
+    if {$lag < 0.05} break
+    insert_buffer -net [$root getName] -buffer_cell $root_pad -buffer_name ${port}_root_pad \
+      -net_name ${port}_root_pad
+    estimate_parasitics -placement
+  }
+  puts [format "%s flops %.3f ns from the clk flops' mean, %d root pads" $port \
+    [expr {[port_mean_arrival $port] - $flop_mean}] $pads]
 }
 
 # ---------------------------------------------------------------- repair

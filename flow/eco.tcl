@@ -16,9 +16,9 @@ proc layout_faults {} {
 }
 
 proc needs_repair {faults} {
-  global hold_margin
+  global hold_margin setup_margin
   lassign $faults setup hold slews loads fanouts
-  expr {$setup < 0.0 || $hold < $hold_margin - 0.05 || $slews + $loads + $fanouts > 0}
+  expr {$setup < $setup_margin || $hold < $hold_margin - 0.05 || $slews + $loads + $fanouts > 0}
 }
 
 # Each instance's master and place, to find what a round changed
@@ -43,8 +43,8 @@ while {[needs_repair $faults] && $rounds < $eco_rounds} {
   set before [instance_places]
   remove_fillers
   global_route -start_incremental
-  repair_design
-  repair_timing -setup -repair_tns 100
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
   repair_timing -hold -hold_margin $hold_margin
   detailed_placement
 

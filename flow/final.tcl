@@ -12,6 +12,7 @@ set_propagated_clock [all_clocks]
 set final $level_dir/final
 file mkdir $final
 write_def     $final/$level.def
+exec python3 flow/explicit_vias.py $final/$level.def
 write_verilog $final/$level.v
 write_sdc     $final/$level.sdc
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules

@@ -113,13 +113,13 @@ $(SLICE_OUT)/9_eco.odb: $(SLICE_OUT)/8_route.odb $(SETTINGS_SLICE) $(call stamp,
 	$(call report,stm_slice,9_eco)
 
 # The final files and each corner's view come from sessions of their own.
-$(SLICE_VIEWS)/stm_slice.def: $(SLICE_OUT)/9_eco.odb $(SETTINGS_SLICE) $(call stamp,flow/final.tcl)
+$(SLICE_VIEWS)/stm_slice.def: $(SLICE_OUT)/9_eco.odb $(SETTINGS_SLICE) $(call stamp,flow/final.tcl flow/explicit_vias.py)
 	$(call stage,stm_slice,final,10_final)
 
 $(SLICE_VIEWS)/stm_slice_%.lib: $(SLICE_VIEWS)/stm_slice.def $(call stamp,flow/slice_abstract.tcl)
 	$(call stage,stm_slice,slice_abstract,10_view_$*,FLOW_CORNER=$*)
 
-$(SLICE_VIEWS)/stm_slice.lef: $(SLICE_VIEWS)/stm_slice_slow.lib
+$(SLICE_VIEWS)/stm_slice.lef $(SLICE_VIEWS)/stm_slice_clock.tcl: $(SLICE_VIEWS)/stm_slice_slow.lib
 
 $(SLICE_VIEWS)/stm_slice.gds: $(SLICE_VIEWS)/stm_slice.def $(call stamp,flow/merge_gds.py)
 	$(call merge,stm_slice)
@@ -138,7 +138,8 @@ slice-final: slice-views $(SLICE_VIEWS)/stm_slice.gds
 # ---------------------------------------------------------------- top
 # Every stage of the top works on the slice's final views.
 TOP_VIEWS := $(SLICE_VIEWS)/stm_slice.lef $(SLICE_VIEWS)/stm_slice_slow.lib \
-             $(SLICE_VIEWS)/stm_slice_typ.lib $(SLICE_VIEWS)/stm_slice_fast.lib
+             $(SLICE_VIEWS)/stm_slice_typ.lib $(SLICE_VIEWS)/stm_slice_fast.lib \
+             $(SLICE_VIEWS)/stm_slice_clock.tcl
 
 $(TOP_OUT)/1_floorplan.odb: $(TOP_OUT)/synth/frydek_stm.v $(TOP_VIEWS) $(SETTINGS_TOP) \
                             $(call stamp,flow/top_floorplan.tcl)
@@ -169,7 +170,7 @@ $(TOP_OUT)/9_eco.odb: $(TOP_OUT)/8_route.odb $(SETTINGS_TOP) $(call stamp,flow/e
 	$(call stage,frydek_stm,eco,9_eco,$(FLOW_CORNERS))
 	$(call report,frydek_stm,9_eco)
 
-$(TOP_OUT)/final/frydek_stm.def: $(TOP_OUT)/9_eco.odb $(SETTINGS_TOP) $(call stamp,flow/final.tcl)
+$(TOP_OUT)/final/frydek_stm.def: $(TOP_OUT)/9_eco.odb $(SETTINGS_TOP) $(call stamp,flow/final.tcl flow/explicit_vias.py)
 	$(call stage,frydek_stm,final,10_final)
 
 $(TOP_OUT)/final/frydek_stm.gds: $(TOP_OUT)/final/frydek_stm.def $(SLICE_VIEWS)/stm_slice.gds \

@@ -84,6 +84,15 @@ set cts_cluster_size 8
 set macro_clock_lead  0.5
 set macro_clock_reach 400.0
 set macro_clock_pad   sg13g2_buf_2
+
+# The roots of the other clocks take up to so many of these, until their
+# flops meet the clk flops in shift.
+set root_pad          sg13g2_buf_4
+set root_pad_limit    40
+
+# Each slice's clock pin is padded with these, until the slice's flops
+# meet the mean arrival at the top's flops.
+set slice_clock_pad   sg13g2_buf_8
 set hold_margin      0.1
 
 # ---------------------------------------------------------------- routing
@@ -96,4 +105,10 @@ set antenna_margin    30
 set fill_cells        {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # ---------------------------------------------------------------- repair after routing
-set eco_rounds        2
+# Repairs keep these margins in hand: sign-off extracts the slow corner
+# with the kit's maximum RC, about 11% over the nominal rules of the flow.
+# Slew and load margins are in percent of each limit, setup in ns.
+set slew_margin       10
+set cap_margin        15
+set setup_margin      0.4
+set eco_rounds        3

@@ -60,8 +60,8 @@ global_route -congestion_report_file $reports/congestion.rpt -verbose
 # The routes of the cells that repair adds or moves are updated at the end.
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
-repair_timing -setup -repair_tns 100
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental

@@ -61,7 +61,8 @@ if {[info exists ::env(FLOW_CORNERS)]} {
 }
 
 # ---------------------------------------------------------------- design
-# The constraints leave scan_en free in every stage of the layout.
+# The constraints leave test_mode and scan_en free in every stage of the
+# layout, and keep the hold checks that shift needs.
 set ::env(SDC_SCAN_FREE) 1
 
 proc load_design {previous} {

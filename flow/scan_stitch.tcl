@@ -193,11 +193,14 @@ proc stitch_scan_chains {ports edge row} {
       $scan_in connect $previous_net
     }
     set previous_flop ""
-    set previous_port ""
+    set previous_key ""
     set length 0
     foreach key $keys {
       set clock_port [lindex $key 0]
-      if {$previous_flop ne "" && $clock_port ne $previous_port} {
+      # A flop on a falling edge already hands its bit on half a cycle
+      # ahead of any rising edge, so only a rising edge needs a latch.
+      if {$previous_flop ne "" && $clock_port ne [lindex $previous_key 0]
+          && [lindex $previous_key 1] eq "rise"} {
         # Lockup latch, open while the launching clock is low
         set name "scan_lockup_${port}_$lockups"
         set latch [odb::dbInst_create $block $latch_master $name]
@@ -224,7 +227,7 @@ proc stitch_scan_chains {ports edge row} {
           incr length
         }
       }
-      set previous_port $clock_port
+      set previous_key $key
     }
 
     set old_net [$scan_out getNet]

@@ -20,3 +20,21 @@ write_timing_model -library_name stm_slice_$corner -cell_name stm_slice \
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/stm_slice.lef
 }
+
+# ---------------------------------------------------------------- clock latency
+# The mean arrival at the slice's flops, from its clock pin, which the top
+# balances its own flops against
+if {$corner eq "slow"} {
+  source flow/netlist_common.tcl
+  set arrivals {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq "sg13g2_sdfrbpq_1"} {
+      lappend arrivals [get_property [get_pins [pin_name [$inst findITerm CLK]]] arrival_max_rise]
+    }
+  }
+  set channel [open $views/stm_slice_clock.tcl w]
+  puts $channel "# Mean flop clock arrival of the slice at the slow corner, written by the layout flow"
+  puts $channel [format "set slice_flop_latency %.3f" \
+    [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
+  close $channel
+}
