@@ -51,8 +51,7 @@ estimate_parasitics -placement
 # Each SRAM's clock gate moves to the net of the clk tree, near the gate and
 # with room under the fanout limit, whose arrival puts the macro's clock pin
 # closest to the set lead over the mean flop arrival. The lead gives the
-# macro read more time and lowers the hold requirement of its inputs. The
-# choice is made again twice, on the arrivals that the last move gave.
+# macro read more time and lowers the hold requirement of its inputs.
 proc rise_arrival {pin} {
   get_property [get_pins $pin] arrival_max_rise
 }
@@ -156,48 +155,60 @@ proc lead_cost {miss} {
   expr {$miss > 0.0 ? 3.0 * $miss : -$miss}
 }
 
+# The nets whose drivers promise the wanted arrival are tried in turn on
+# the timer, because the wire to a far net weighs more than its length
+# alone tells.
+proc lead_miss {macro_pin} {
+  global flop_mean macro_clock_lead
+  expr {[rise_arrival [pin_name $macro_pin]] - $flop_mean + $macro_clock_lead}
+}
+
 set wire_delay 0.0005
-set best_nets {}
-set left_nets {}
-for {set round 0} {$round < 3} {incr round} {
-  set candidates [tree_nets clk]
-  foreach {macro_pin gate_pin} $macro_gates {
-    set miss [expr {[rise_arrival [pin_name $macro_pin]] - $flop_mean + $macro_clock_lead}]
-    set gate_name [[$gate_pin getInst] getName]
-    puts [format "%s on %s: %.3f ns later than the lead asks" [[$macro_pin getInst] getName] \
-      [[$gate_pin getNet] getName] $miss]
-    if {![dict exists $best_nets $gate_name] || [lead_cost $miss] < [lead_cost [lindex [dict get $best_nets $gate_name] 1]]} {
-      dict set best_nets $gate_name [list [[$gate_pin getNet] getName] $miss]
-    }
-    if {abs($miss) < 0.03} continue
-    set wanted [expr {[rise_arrival [pin_name $gate_pin]] - $miss}]
-    set best ""
-    set best_error 1e9
-    foreach {net_name driver} $candidates {
-      set net [$block findNet $net_name]
-      if {$net eq "NULL" || $net eq [$gate_pin getNet] || [sink_count $net] >= $cts_cluster_size} continue
-      set driver_iterm [$block findITerm $driver]
-      set reach [distance $driver_iterm $gate_pin]
-      if {$reach > $macro_clock_reach} continue
-      set error [lead_cost [expr {[rise_arrival $driver] + $reach * $wire_delay - $wanted}]]
-      if {$error < $best_error} {
-        set best $net
-        set best_error $error
-      }
-    }
-    if {$best eq ""} {
-      puts "no clock net within reach of $gate_name"
-      continue
-    }
-    move_gate $gate_pin $best
+set trials     4
+set best_nets  {}
+set left_nets  {}
+set candidates [tree_nets clk]
+foreach {macro_pin gate_pin} $macro_gates {
+  set miss [lead_miss $macro_pin]
+  set gate_name [[$gate_pin getInst] getName]
+  puts [format "%s on %s: %.3f ns later than the lead asks" [[$macro_pin getInst] getName] \
+    [[$gate_pin getNet] getName] $miss]
+  if {![dict exists $best_nets $gate_name] || [lead_cost $miss] < [lead_cost [lindex [dict get $best_nets $gate_name] 1]]} {
+    dict set best_nets $gate_name [list [[$gate_pin getNet] getName] $miss]
   }
+  if {abs($miss) < 0.03} continue
+  set wanted [expr {[rise_arrival [pin_name $gate_pin]] - $miss}]
+  set ranked {}
+  foreach {net_name driver} $candidates {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL" || $net eq [$gate_pin getNet] || [sink_count $net] >= $cts_cluster_size} continue
+    set reach [distance [$block findITerm $driver] $gate_pin]
+    if {$reach > $macro_clock_reach} continue
+    lappend ranked [list [lead_cost [expr {[rise_arrival $driver] + $reach * $wire_delay - $wanted}]] \
+      $net_name]
+  }
+  if {![llength $ranked]} {
+    puts "no clock net within reach of $gate_name"
+    continue
+  }
+  set home [[$gate_pin getNet] getName]
+  foreach entry [lrange [lsort -real -index 0 $ranked] 0 [expr {$trials - 1}]] {
+    move_gate $gate_pin [$block findNet [lindex $entry 1]]
+    estimate_parasitics -placement
+    set tried [lead_miss $macro_pin]
+    if {[lead_cost $tried] < [lead_cost [lindex [dict get $best_nets $gate_name] 1]]} {
+      dict set best_nets $gate_name [list [lindex $entry 1] $tried]
+    }
+  }
+  move_gate $gate_pin [$block findNet $home]
   estimate_parasitics -placement
 }
 
-# Each gate ends on the net that came nearest the lead.
+# Each gate ends on the net that came nearest the lead, where that net
+# still has room under the fanout limit.
 foreach {macro_pin gate_pin} $macro_gates {
   set net [$block findNet [lindex [dict get $best_nets [[$gate_pin getInst] getName]] 0]]
-  if {$net ne "NULL" && $net ne [$gate_pin getNet]} {
+  if {$net ne "NULL" && $net ne [$gate_pin getNet] && [sink_count $net] < $cts_cluster_size} {
     move_gate $gate_pin $net
   }
 }

@@ -18,7 +18,7 @@ proc layout_faults {} {
 proc needs_repair {faults} {
   global hold_margin setup_margin
   lassign $faults setup hold slews loads fanouts
-  expr {$setup < $setup_margin || $hold < $hold_margin - 0.05 || $slews + $loads + $fanouts > 0}
+  expr {$setup < $setup_margin || $hold < $hold_margin || $slews + $loads + $fanouts > 0}
 }
 
 # Each instance's master and place, to find what a round changed

@@ -108,7 +108,7 @@ set fill_cells        {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # Repairs keep these margins in hand: sign-off extracts the slow corner
 # with the kit's maximum RC, about 11% over the nominal rules of the flow.
 # Slew and load margins are in percent of each limit, setup in ns.
-set slew_margin       10
+set slew_margin       35
 set cap_margin        15
 set setup_margin      0.4
-set eco_rounds        3
+set eco_rounds        4
