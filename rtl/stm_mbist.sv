@@ -146,24 +146,30 @@ module stm_mbist #(
   assign bist_wdata = {DATA_BITS{data_q}};
 
   // ---------------------------------------------------------------- compare
-  // Read data is at the wrappers two cycles after the access
-  logic [1:0] check_q;
-  logic [1:0] expect_q;
-  logic       mismatch;
-
-  assign mismatch = (bist_rdata != {(COUNT * DATA_BITS){expect_q[1]}});
+  // Read data is at the wrappers two cycles after the access. Each macro's
+  // word is compared in a cycle of its own, so that the compare can sit by
+  // its macro and only one bit a macro travels to the engine; a mismatch
+  // reaches fail one cycle later, still ahead of done.
+  logic [1:0]       check_q;
+  logic [1:0]       expect_q;
+  logic [COUNT-1:0] mismatch_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      check_q  <= '0;
-      expect_q <= '0;
-      fail     <= 1'b0;
+      check_q    <= '0;
+      expect_q   <= '0;
+      mismatch_q <= '0;
+      fail       <= 1'b0;
     end else begin
       check_q  <= {check_q[0], bist_men && !bist_wen};
       expect_q <= {expect_q[0], data_q};
+      for (int i = 0; i < COUNT; i++) begin
+        mismatch_q[i] <= check_q[1]
+                         && (bist_rdata[i*DATA_BITS +: DATA_BITS] != {DATA_BITS{expect_q[1]}});
+      end
       if (phase_q == IDLE && start) begin
         fail <= 1'b0;
-      end else if (check_q[1] && mismatch) begin
+      end else if (|mismatch_q) begin
         fail <= 1'b1;
       end
     end
@@ -174,6 +180,11 @@ module stm_mbist #(
     @(posedge clk) disable iff (!rst_n)
     bist_men |-> bist_en && $past(bist_en) && $past(bist_en, 2)
   ) else $error("BIST access less than two cycles after bist_en rose");
+
+  a_fail_before_done : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    $rose(done) |-> mismatch_q == '0 && !check_q[1]
+  ) else $error("a compare was still pending when done rose");
 
   a_enable_behind : assert property (
     @(posedge clk) disable iff (!rst_n)
