@@ -348,6 +348,10 @@ M5      up         read 0
 
 BIST enable rises two cycles before the first access and falls two cycles
 after the last, and the engine reports done 10 N + 6 cycles after its start.
+Read data is compared two cycles after its access, each macro's word in a
+registered stage beside that macro, and fail takes the OR of the stages one
+cycle later: a mismatch of the last read sets fail one cycle before done
+rises, so fail is final whenever done is high.
 All engines start in the same cycle, so a run over the 512-word groups ends
 5126 clk cycles (40.05 us) after the start.
 
@@ -363,7 +367,7 @@ The block is a 2:1 rectangle with its origin at the south-west corner, and
 the core lies about 10 um inside the die edge. The slice outline is sized so
 that the synthesized slice starts at 63% of its free area (the core less its
 macros and their halos), and the die follows from the slice row and the
-regions of the top. At L = 3 the slice outline is 1337.76 x 1927.80 um, whose
+regions of the top. At L = 3 the slice outline is 1337.76 x 1928.64 um, whose
 free area of 2,264,572 um2 the 65,178 synthesized cells fill to 62.9% (run
 full-1), and the die is 5431.68 x 2715.84 um, an area of 14.75 mm2. The
 regions are listed below from south to north.
@@ -574,7 +578,7 @@ macro 256x32               416.64 x 118.78  0.049
 4 macros 256x32                             0.198
 all 18 macros                               2.299
 die                        5431.68 x 2715.84 14.752
-slice                      1337.76 x 1927.80 2.579
+slice                      1337.76 x 1928.64 2.580
 free area of the slice     core less both   2.265
                            buffers, halos
 slice cells at 62.9%                         1.425

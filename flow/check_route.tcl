@@ -67,7 +67,13 @@ if {[file exists signoff/pending]} {
   close $channel
 }
 
-read_spef [file rootname $::env(CHECK_DEF)].spef
+# The final SPEF at each corner's capacitance scale, as sign-off reads it
+set spef [file rootname $::env(CHECK_DEF)].spef
+foreach corner_name {slow fast} {
+  set target [file rootname $::env(CHECK_DEF)]_check_$corner_name.spef
+  scaled_spef $spef [dict get $corner_cap_scale $corner_name] $target
+  read_spef -corner $corner_name $target
+}
 foreach corner_name {slow fast} {
   set setup [sta::worst_slack -max -corner $corner_name]
   set hold  [sta::worst_slack -min -corner $corner_name]

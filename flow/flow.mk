@@ -74,7 +74,7 @@ endef
 # From the clock tree on, the stages time the slow and the fast corner.
 FLOW_CORNERS := FLOW_CORNERS="slow fast"
 
-COMMON         := $(call stamp,flow/load.tcl flow/floorplan_common.tcl flow/netlist_common.tcl \
+COMMON         := $(call stamp,flow/load.tcl flow/explicit_vias.py flow/floorplan_common.tcl flow/netlist_common.tcl \
                     flow/grid_common.tcl flow/report.tcl)
 SETTINGS_SLICE := $(COMMON) $(call stamp,flow/stm_slice.tcl constraints/stm_slice.sdc)
 SETTINGS_TOP   := $(COMMON) $(call stamp,flow/frydek_stm.tcl constraints/frydek_stm.sdc)

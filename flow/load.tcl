@@ -75,13 +75,68 @@ proc load_design {previous} {
   }
   read_sdc constraints/$level.sdc
   source $::platform/setRC.tcl
+  set_kit_via_resistance
 }
 
-# Extracted parasitics reach the timer through a SPEF file.
+# ---------------------------------------------------------------- parasitics
+# The platform's RC settings give each via cut a tenth of the resistance of
+# the kit's technology LEF (2 against 20 ohm on Via1 to Via4). Sign-off
+# extracts with the LEF's values, so estimates and extraction here use them
+# too: a path through many vias was otherwise timed 0.3 ns fast.
+set via_ohms {Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+
+proc set_kit_via_resistance {} {
+  global via_ohms
+  set tech [ord::get_db_tech]
+  dict for {layer ohms} $via_ohms {
+    [$tech findLayer $layer] setResistance $ohms
+    # The estimator counts in the libraries' unit, kilo-ohm
+    set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
+  }
+}
+
+# Sign-off times the slow corner with 12% more wire capacitance than the
+# extraction rules give and the fast corner with 12% less (the rules' spread
+# about nominal). Each corner reads its own copy of the SPEF with that scale
+# in its capacitance unit.
+set corner_cap_scale {slow 1.12 fast 0.88 typ 1.0}
+
+proc scaled_spef {spef scale target} {
+  set in  [open $spef r]
+  set out [open $target w]
+  fconfigure $in  -buffersize 4000000
+  fconfigure $out -buffersize 4000000
+  set header 1
+  while {[gets $in line] >= 0} {
+    if {$header && [regexp {^\*C_UNIT\s+([0-9.eE+-]+)\s+(\S+)} $line -> value unit]} {
+      set line "*C_UNIT [expr {$value * $scale}] $unit"
+      set header 0
+    }
+    puts $out $line
+  }
+  close $in
+  close $out
+  if {$header} {
+    error "$spef has no *C_UNIT line"
+  }
+}
+
+# Extracted parasitics reach the timer through a SPEF file for each corner.
 proc extract_for_timing {spef} {
+  global corner corners corner_cap_scale
   extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
   write_spef $spef
-  read_spef $spef
+  if {[info exists corners]} {
+    foreach corner_name $corners {
+      set target [file rootname $spef]_$corner_name.spef
+      scaled_spef $spef [dict get $corner_cap_scale $corner_name] $target
+      read_spef -corner $corner_name $target
+    }
+  } else {
+    set target [file rootname $spef]_scaled.spef
+    scaled_spef $spef [dict get $corner_cap_scale $corner] $target
+    read_spef $target
+  }
 }
 
 # Every stage leaves its database, its DEF and its netlist, which the
@@ -90,6 +145,8 @@ proc save_stage {name} {
   global level_dir
   write_db      $level_dir/$name.odb
   write_def     $level_dir/$name.def
+  # Readers whose technology LEF lacks the grid's via rules take the DEF too
+  exec python3 flow/explicit_vias.py $level_dir/$name.def
   write_verilog $level_dir/$name.v
 }
 

@@ -195,6 +195,7 @@ proc stitch_scan_chains {ports edge row} {
     set previous_flop ""
     set previous_key ""
     set length 0
+    set falling_flops 0
     foreach key $keys {
       set clock_port [lindex $key 0]
       # A flop on a falling edge already hands its bit on half a cycle
@@ -225,6 +226,9 @@ proc stitch_scan_chains {ports edge row} {
           set previous_net [[$flop findITerm Q] getNet]
           set previous_flop $flop
           incr length
+          if {[lindex $key 1] eq "fall"} {
+            incr falling_flops
+          }
         }
       }
       set previous_key $key
@@ -237,7 +241,11 @@ proc stitch_scan_chains {ports edge row} {
     }
     $scan_out connect $previous_net
     lappend lengths $length
-    puts "scan chain $port: $length flops, last [$previous_flop getName]"
+    # The falling-edge flops at the head of a chain each take their bit half
+    # a cycle before the first rising edge, so the chain shifts in as many
+    # cycles as it has rising-edge flops.
+    puts "scan chain $port: $length flops, $falling_flops on a falling edge,\
+      [expr {$length - $falling_flops}] shift cycles, last [$previous_flop getName]"
   }
   puts "scan chains: [llength $ports], lockup latches: $lockups"
   return $lengths

@@ -65,11 +65,15 @@ puts [format "cell area %.0f um2, kept out %.0f um2, top cells %.0f um2, slice %
   $cell_area $kept_out $top_cell_area $die_width $die_height]
 
 # ---------------------------------------------------------------- places
+# The rows start on the first row edge above the core's edge, since the
+# floorplan puts rows on whole row heights from the die's origin; the
+# buffers' places count from there, so that they lie inside the rows' span.
+set first_row [rows_up $core_edge]
 set macro_locations {}
 foreach {name orient y} $macro_places {
   set width [ord::dbu_to_microns [[[find_macro $name] getMaster] getWidth]]
   lappend macro_locations $name $orient [sites_down [expr {($die_width - $width) / 2.0}]] \
-    [format %.2f [expr {$y + $core_edge}]]
+    [format %.2f [expr {$y + $first_row}]]
 }
 set clock_pin_x [sites_down [expr {$die_width / 2.0}]]
 write_outline {die_width die_height macro_locations clock_pin_x}

@@ -16,7 +16,7 @@ scripts with the TopMetal1 tap buses, on the slice's final views. Each level
 then had one whole sign-off run: the slice with every check, and the top with
 the kit's extra DRC rules left out for their run time.
 
-The outline is 2:1: the slice is 1337.76 x 1927.80 um and the die 5431.68 x
+The outline is 2:1: the slice is 1337.76 x 1928.64 um and the die 5431.68 x
 2715.84 um. The synthesized slice fills 62.9% of its free area at the start.
 
 2 Layout

@@ -4,7 +4,10 @@
 # ============================================================================
 """Print the plusargs of the scan shift bench for one level.
 
-The layout flow reports each chain as "scan chain N: L flops". Chain 4k + j
+The layout flow reports each chain as "scan chain N: L flops, F on a falling
+edge, C shift cycles": falling-edge flops head their chain and each takes
+its bit half a cycle before the next rising edge, so the chain delays the
+stream by C = L - F cycles, which the bench must measure. Chain 4k + j
 of the top is chain j of slice k, and chains 16 to 19 are the top's own.
 Without a report the segment is the count of scan cells in the netlists,
 which no chain can exceed.
@@ -15,7 +18,8 @@ import os
 import re
 import sys
 
-CHAIN_LINE = re.compile(r"^scan chain (\d+): (\d+) flops", re.MULTILINE)
+CHAIN_LINE = re.compile(r"^scan chain (\d+): (\d+) flops, (\d+) on a falling edge, (\d+) shift cycles",
+                        re.MULTILINE)
 SCAN_CELL = re.compile(r"^\s*(sg13g2_sdfrbpq_1|sg13g2_dllrq_1)\s", re.MULTILINE)
 SLICE_CHAINS = range(4)
 TOP_CHAINS = range(16, 20)
@@ -32,7 +36,11 @@ def read(path, what):
 def reported(path, chains):
     lengths = {}
     for match in CHAIN_LINE.finditer(read(path, "chain report")):
-        lengths[int(match.group(1))] = int(match.group(2))
+        flops, falling, cycles = int(match.group(2)), int(match.group(3)), int(match.group(4))
+        if cycles != flops - falling:
+            sys.exit("%s: chain %s reports %d shift cycles for %d flops, %d on a falling edge"
+                     % (path, match.group(1), cycles, flops, falling))
+        lengths[int(match.group(1))] = cycles
     missing = [chain for chain in chains if chain not in lengths]
     if missing:
         sys.exit("%s reports no length for chains %s" % (path, missing))

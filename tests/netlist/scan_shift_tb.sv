@@ -204,10 +204,10 @@ module scan_shift_tb;
       if ($value$plusargs($sformatf("chain%0d=%%d", chain), reported)) begin
         if (reported == length) begin
           passed++;
-          $display("scan: chain %2d length matches the %0d of the layout flow", chain, reported);
+          $display("scan: chain %2d length matches the %0d shift cycles of the layout flow", chain, reported);
         end else begin
           failed++;
-          $error("chain %0d: measured %0d flops, the layout flow reported %0d", chain, length,
+          $error("chain %0d: measured %0d shift cycles, the layout flow reported %0d", chain, length,
                  reported);
         end
       end else begin
