@@ -25,12 +25,20 @@ NETSIM_SEED          ?= 1
 
 # ---------------------------------------------------------------- models
 NETSIM_KIT    := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+# The cell models are a run-time copy of the kit's with each flip-flop's
+# output 50 ps after its clock edge, so that flops behind more clock buffers
+# than their neighbours do not sample new data in the same time step.
+NETSIM_CELLS  := $(NETSIM_OUT)/models/sg13g2_stdcell_flop_delay.v
 NETSIM_MODELS := $(NETSIM_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
-                 $(NETSIM_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+                 $(NETSIM_CELLS) \
                  $(addprefix $(NETSIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_, \
                    core_behavioral_bm_bist.v 512x64_c2_bm_bist.v 256x32_c2_bm_bist.v)
 
-# Zero delay from an all-X start, with the macros' FUNCTIONAL model as in the
+$(NETSIM_CELLS): tests/netlist/flop_delay.py $(NETSIM_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+	mkdir -p $(dir $@)
+	python3 tests/netlist/flop_delay.py $(NETSIM_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $@
+
+# Zero delay but the flops' outputs, from an all-X start, with the macros' FUNCTIONAL model as in the
 # RTL run
 NETSIM_RUN = timeout $(NETSIM_TIMEOUT) $(SIM_RUN) --seed $(NETSIM_SEED) --timescale 1ns/1ps \
              -nospecify -DFUNCTIONAL
@@ -61,7 +69,7 @@ NETSIM_MBIST_NAME   := mbist$(if $(NETSIM_STUCK_ENGINE),_stuck$(NETSIM_STUCK_ENG
 NETSIM_MBIST_FAULT  := $(if $(NETSIM_STUCK_ENGINE),tests/cases/mbist_stuck_cell.sv)
 NETSIM_MBIST_DEFINE := $(if $(NETSIM_STUCK_ENGINE),-DNETSIM_STUCK_ENGINE=$(NETSIM_STUCK_ENGINE))
 
-netsim-mbist: $(NETSIM_TOP_NETLIST) $(NETSIM_SLICE_NETLIST) $(NETSIM_MBIST_BENCH)
+netsim-mbist: $(NETSIM_TOP_NETLIST) $(NETSIM_SLICE_NETLIST) $(NETSIM_MBIST_BENCH) | $(NETSIM_CELLS)
 	$(call netsim_run,$(NETSIM_MBIST_NAME),frydek_stm_mbist_tb,$^ $(NETSIM_MBIST_FAULT),$(NETSIM_MBIST_DEFINE))
 	$(call netsim_pass,$(NETSIM_MBIST_NAME),mbist)
 
@@ -88,7 +96,7 @@ netsim-mbist-fault: $(NETSIM_TOP_NETLIST) $(NETSIM_SLICE_NETLIST) $(NETSIM_MBIST
 NETSIM_SCAN_BENCH := tests/netlist/scan_shift_tb.sv
 NETSIM_SCAN_NAME  ?= scan
 
-netsim-scan: $(NETSIM_TOP_NETLIST) $(NETSIM_SLICE_NETLIST) $(NETSIM_SCAN_BENCH)
+netsim-scan: $(NETSIM_TOP_NETLIST) $(NETSIM_SLICE_NETLIST) $(NETSIM_SCAN_BENCH) | $(NETSIM_CELLS)
 	mkdir -p $(NETSIM_OUT)
 	args=$$(python3 tests/netlist/scan_plusargs.py --slice-netlist $(NETSIM_SLICE_NETLIST) \
 	  --top-netlist $(NETSIM_TOP_NETLIST) --slice-report "$(NETSIM_SLICE_CHAINS)" \
@@ -98,7 +106,7 @@ netsim-scan: $(NETSIM_TOP_NETLIST) $(NETSIM_SLICE_NETLIST) $(NETSIM_SCAN_BENCH)
 	$(call netsim_pass,$(NETSIM_SCAN_NAME),scan)
 	[ "$$(grep -c 'every pattern intact' $(NETSIM_OUT)/$(NETSIM_SCAN_NAME).log)" = 20 ]
 
-netsim-scan-slice: $(NETSIM_SLICE_NETLIST) $(NETSIM_SCAN_BENCH)
+netsim-scan-slice: $(NETSIM_SLICE_NETLIST) $(NETSIM_SCAN_BENCH) | $(NETSIM_CELLS)
 	mkdir -p $(NETSIM_OUT)
 	args=$$(python3 tests/netlist/scan_plusargs.py --slice-netlist $(NETSIM_SLICE_NETLIST) \
 	  --slice-report "$(NETSIM_SLICE_CHAINS)") && echo "$$args" > $(NETSIM_OUT)/$(NETSIM_SCAN_NAME)_slice.args
@@ -134,7 +142,7 @@ netsim-scan-fault: $(NETSIM_TOP_NETLIST) $(NETSIM_SLICE_NETLIST)
 NETSIM_XPROP_BENCH := tests/xprop/frydek_stm_xprop_tb.sv
 NETSIM_XPROP_NAME  ?= xprop
 
-netsim-xprop: $(NETSIM_TOP_NETLIST) $(NETSIM_SLICE_NETLIST) $(NETSIM_XPROP_BENCH)
+netsim-xprop: $(NETSIM_TOP_NETLIST) $(NETSIM_SLICE_NETLIST) $(NETSIM_XPROP_BENCH) | $(NETSIM_CELLS)
 	$(call netsim_run,$(NETSIM_XPROP_NAME),frydek_stm_xprop_tb,$^)
 	$(call netsim_pass,$(NETSIM_XPROP_NAME),xprop)
 
