@@ -354,18 +354,9 @@ total_a = (top_w + 4 * slice_w) * scale / supply_v
 if lost > 1e-3 * total_a:
     fail(f"{lost * 1e3:.3f} mA of cell current finds no rail")
 
-# ---------------------------------------------------------------- wire segments
-for number, table in enumerate(points):
-    if len(table) < 2:
-        continue
-    net, layer, xlo, ylo, xhi, yhi = wires[number]
-    width = min(xhi - xlo, yhi - ylo) / dbu
-    order = sorted(table.items())
-    for (pa, na), (pb, nb) in zip(order, order[1:]):
-        length = (pb - pa) * SNAP / dbu
-        resistors.append((na, nb, max(sheet[layer] * length / width, 1e-4)))
-
 # ---------------------------------------------------------------- sources
+# The taps attach their points before the wires are cut into segments, so
+# that each tap point is a node of its plate's resistor chain.
 # The chip's via arrays on the centreline; array k carries VDD for even k
 die = top_block.getDieArea()
 die_w = die.dx()
@@ -389,6 +380,28 @@ for k in range(tap_count):
                 fail(f"tap {k} ({net}) lies over {top_metal} of the other net")
     if hits == 0:
         fail(f"tap {k} ({net}) lands on no {top_metal} of its net")
+
+
+# ---------------------------------------------------------------- wire segments
+for number, table in enumerate(points):
+    if len(table) < 2:
+        continue
+    net, layer, xlo, ylo, xhi, yhi = wires[number]
+    width = min(xhi - xlo, yhi - ylo) / dbu
+    order = sorted(table.items())
+    for (pa, na), (pb, nb) in zip(order, order[1:]):
+        length = (pb - pa) * SNAP / dbu
+        resistors.append((na, nb, max(sheet[layer] * length / width, 1e-4)))
+
+# Every tap must join at least one resistor, or it feeds nothing
+tap_joined = [False] * tap_count
+for a, b, _ in resistors:
+    for node in (a, b):
+        if node in sources:
+            tap_joined[sources[node]] = True
+for k in range(tap_count):
+    if not tap_joined[k]:
+        fail(f"tap {k} joins no wire segment of its plate")
 
 
 # ---------------------------------------------------------------- solve
@@ -509,6 +522,17 @@ for rail, code in (("VDD", 0), ("VSS", 1)):
                       & (xy[:, 1] * dbu >= box.yMin()) & (xy[:, 1] * dbu <= box.yMax())
         if inside.any():
             lines.append(f"  {rail} in {inst.getName():10s} {node_drop[inside].max():.2f} mV")
+# Current that each tap delivers, from the conductances into its nodes
+source_tap = {}
+for node, k in sources.items():
+    source_tap[root[node]] = k
+tap_current = [0.0] * tap_count
+for a, b, g in zip(head.tolist(), tail.tolist(), conductance.tolist()):
+    for end, other in ((a, b), (b, a)):
+        if fixed[end] and not fixed[other] and end in source_tap:
+            tap_current[source_tap[end]] += g * drop[other]
+for k in range(tap_count):
+    lines.append(f"  tap {k} ({'VDD' if k % 2 == 0 else 'VSS'}) delivers {tap_current[k] * 1e3:.1f} mA")
 verdict = all(value <= limit_mv for value in worst.values())
 lines.append(f"limit {limit_mv:.1f} mV per rail: {'PASS' if verdict else 'FAIL'}")
 with open(os.path.join(out_dir, "combined_ir.rpt"), "w") as report:
