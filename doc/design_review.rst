@@ -164,8 +164,7 @@ those of the block specification unless the block interface is named.
 ===========================
 
 The cases of the second review of the plan are listed below. The fixes of S1
-and S2 are in the top grid of the layout. S2 is still open, because the
-combined solve of run full-1 reads above the limit.
+and S2 are in the top grid of the layout.
 
 .. list-table::
    :header-rows: 1
@@ -207,11 +206,14 @@ combined solve of run full-1 reads above the limit.
        included and the ten arrays as the only sources, is the binding IR
        figure. A TopMetal1 bus of each net along the tap line joins every
        strap of the net to its arrays (8.4, 8.5).
-     - combined IR solve of both levels (make combined-ir). On the placed
-       trial it went from 50 to 21 mV with the buses (assumed powers). On
-       the final layouts of run full-1 it reads 145 mV on VDD and 36 mV on
-       VSS, with most of the drop in the slices away from the array that
-       feeds them, so the case stays open.
+     - combined IR solve of both levels (make combined-ir), which reports
+       each array's current. Its first reading of the final layouts (135 mV
+       on VDD) came from a fault of the solve: array points that fell on no
+       earlier node of their plate joined no resistor, so three of the ten
+       arrays fed the block. With that mended, the final slice of the
+       second layout pass under the top of run full-1, at the virus powers
+       of run full-1 times 1.25, reads 22.3 mV on VDD and 11.7 mV on VSS
+       against 24 mV, every array delivering 57 to 96 mA.
    * - S3
      - At L = 8 a row takes 640 cycles and the goal allows 652.8. At a row
        start the 32 right stacks in the window all belong to the old row, and
@@ -287,7 +289,7 @@ The tests named above are listed below with their state after run full-1.
      - run full-1, misses listed in the sign-off pending list
    * - combined IR of both levels
      - resistive solve with the ten arrays as sources
-     - built, reads above the limit
+     - 22.3 mV VDD, 11.7 mV VSS (second-pass slice, run full-1 top)
    * - flat timing of both levels
      - timing run of the top with the slice netlists and parasitics
      - built, func setup -0.015 ns and shift hold misses

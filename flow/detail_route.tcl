@@ -18,6 +18,7 @@ check_placement -verbose
 
 # ---------------------------------------------------------------- route
 set_routing_layers -signal [join $signal_layers -]
-detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+source flow/route_common.tcl
+route_until_clean $reports/route_drc.rpt
 check_antennas -report_file $reports/antennas.rpt
 save_stage 8_route

@@ -5,6 +5,8 @@
 set ::clock_tree_built 1
 source flow/load.tcl
 source flow/grid_common.tcl
+source flow/netlist_common.tcl
+source flow/route_common.tcl
 load_design 8_route
 set_propagated_clock [all_clocks]
 
@@ -30,6 +32,70 @@ proc instance_places {} {
   return $places
 }
 
+# ---------------------------------------------------------------- late clock branches
+# Behind some clock gates the tree builder drives long wires from single
+# buffers, which its estimate prices low: once extracted such a stage takes
+# up to 0.8 ns and its flops arrive 0.6 ns after the mean. Each buffer on
+# the clock path of a flop that arrives more than clock_late_limit after
+# the mean, and that takes more than clock_stage_limit itself, becomes the
+# strongest clock buffer. The first round then routes its nets again.
+set clock_late_limit  0.3
+set clock_stage_limit 0.35
+set clock_strong      sg13g2_buf_16
+
+proc flop_clock_arrivals {} {
+  set arrivals {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq "sg13g2_sdfrbpq_1"} {
+      set iterm [$inst findITerm CLK]
+      if {[$iterm getNet] eq "NULL"} continue
+      dict set arrivals [$inst getName] \
+        [get_property [get_pins [pin_name $iterm]] arrival_max_rise]
+    }
+  }
+  return $arrivals
+}
+
+proc upsize_late_clock_buffers {} {
+  global clock_late_limit clock_stage_limit clock_strong cts_buffers
+  set block [ord::get_db_block]
+  set arrivals [flop_clock_arrivals]
+  set values [dict values $arrivals]
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  set chosen {}
+  dict for {name arrival} $arrivals {
+    if {$arrival <= $mean + $clock_late_limit} continue
+    set iterm [[$block findInst $name] findITerm CLK]
+    # Up the tree to the first cell that is not a tree buffer
+    while 1 {
+      set driver ""
+      foreach candidate [[$iterm getNet] getITerms] {
+        if {[$candidate isOutputSignal]} {
+          set driver $candidate
+        }
+      }
+      if {$driver eq ""} break
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      if {$master ni $cts_buffers} break
+      set input [$inst findITerm A]
+      set stage [expr {[get_property [get_pins [pin_name $driver]] arrival_max_rise]
+                       - [get_property [get_pins [pin_name $input]] arrival_max_rise]}]
+      if {$stage > $clock_stage_limit && $master ne $clock_strong} {
+        dict set chosen [$inst getName] $master
+      }
+      set iterm $input
+    }
+  }
+  set strong [[ord::get_db] findMaster $clock_strong]
+  foreach name [dict keys $chosen] {
+    [$block findInst $name] swapMaster $strong
+  }
+  puts [format "late clock branches: mean flop arrival %.3f ns, %d buffers made %s" \
+    $mean [dict size $chosen] $clock_strong]
+  return [dict size $chosen]
+}
+
 # ---------------------------------------------------------------- rounds
 # A round repairs on extracted wires, legalizes, and routes again only the
 # nets whose cells were added, resized or moved. The others keep their
@@ -37,10 +103,13 @@ proc instance_places {} {
 extract_for_timing $level_dir/reports/9_eco.spef
 set faults [layout_faults]
 puts [format "routed: setup %.3f ns, hold %.3f ns, %d slew, %d load, %d fanout faults" {*}$faults]
+set before_clock [instance_places]
+set clock_fixes [upsize_late_clock_buffers]
 set rounds 0
-while {[needs_repair $faults] && $rounds < $eco_rounds} {
+while {($clock_fixes > 0 || [needs_repair $faults]) && $rounds < $eco_rounds} {
   incr rounds
-  set before [instance_places]
+  set before [expr {$rounds == 1 ? $before_clock : [instance_places]}]
+  set clock_fixes 0
   remove_fillers
   global_route -start_incremental
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
@@ -71,7 +140,7 @@ while {[needs_repair $faults] && $rounds < $eco_rounds} {
   global_route -end_incremental
 
   set_routing_layers -signal [join $signal_layers -]
-  detailed_route -output_drc $level_dir/reports/eco_drc_$rounds.rpt -verbose 1
+  route_until_clean $level_dir/reports/eco_drc_$rounds.rpt
   filler_placement $fill_cells
   connect_supplies
   extract_for_timing $level_dir/reports/9_eco.spef

@@ -15,5 +15,8 @@ write_def     $final/$level.def
 exec python3 flow/explicit_vias.py $final/$level.def
 write_verilog $final/$level.v
 write_sdc     $final/$level.sdc
+dict for {layer ohms} $via_ohms {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef    $final/$level.spef

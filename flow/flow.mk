@@ -104,11 +104,11 @@ $(SLICE_OUT)/7_global_route.odb: $(SLICE_OUT)/6_cts.odb $(SETTINGS_SLICE) $(call
 	$(call stage,stm_slice,global_route,7_global_route,$(FLOW_CORNERS))
 	$(call report,stm_slice,7_global_route)
 
-$(SLICE_OUT)/8_route.odb: $(SLICE_OUT)/7_global_route.odb $(SETTINGS_SLICE) $(call stamp,flow/detail_route.tcl)
+$(SLICE_OUT)/8_route.odb: $(SLICE_OUT)/7_global_route.odb $(SETTINGS_SLICE) $(call stamp,flow/detail_route.tcl flow/route_common.tcl)
 	$(call stage,stm_slice,detail_route,8_route,$(FLOW_CORNERS))
 	$(call report,stm_slice,8_route)
 
-$(SLICE_OUT)/9_eco.odb: $(SLICE_OUT)/8_route.odb $(SETTINGS_SLICE) $(call stamp,flow/eco.tcl)
+$(SLICE_OUT)/9_eco.odb: $(SLICE_OUT)/8_route.odb $(SETTINGS_SLICE) $(call stamp,flow/eco.tcl flow/route_common.tcl)
 	$(call stage,stm_slice,eco,9_eco,$(FLOW_CORNERS))
 	$(call report,stm_slice,9_eco)
 
@@ -162,11 +162,11 @@ $(TOP_OUT)/7_global_route.odb: $(TOP_OUT)/6_cts.odb $(SETTINGS_TOP) $(call stamp
 	$(call stage,frydek_stm,global_route,7_global_route,$(FLOW_CORNERS))
 	$(call report,frydek_stm,7_global_route)
 
-$(TOP_OUT)/8_route.odb: $(TOP_OUT)/7_global_route.odb $(SETTINGS_TOP) $(call stamp,flow/detail_route.tcl)
+$(TOP_OUT)/8_route.odb: $(TOP_OUT)/7_global_route.odb $(SETTINGS_TOP) $(call stamp,flow/detail_route.tcl flow/route_common.tcl)
 	$(call stage,frydek_stm,detail_route,8_route,$(FLOW_CORNERS))
 	$(call report,frydek_stm,8_route)
 
-$(TOP_OUT)/9_eco.odb: $(TOP_OUT)/8_route.odb $(SETTINGS_TOP) $(call stamp,flow/eco.tcl)
+$(TOP_OUT)/9_eco.odb: $(TOP_OUT)/8_route.odb $(SETTINGS_TOP) $(call stamp,flow/eco.tcl flow/route_common.tcl)
 	$(call stage,frydek_stm,eco,9_eco,$(FLOW_CORNERS))
 	$(call report,frydek_stm,9_eco)
 
@@ -177,6 +177,15 @@ $(TOP_OUT)/final/frydek_stm.gds: $(TOP_OUT)/final/frydek_stm.def $(SLICE_VIEWS)/
                                  $(call stamp,flow/merge_gds.py)
 	$(call merge,frydek_stm)
 
+# The block's hand-off views, each corner in a session of its own
+$(TOP_OUT)/final/frydek_stm_%.lib: $(TOP_OUT)/final/frydek_stm.def $(call stamp,flow/top_views.tcl)
+	$(call stage,frydek_stm,top_views,10_view_$*,FLOW_CORNER=$*)
+
+$(TOP_OUT)/final/frydek_stm.lef: $(TOP_OUT)/final/frydek_stm_slow.lib
+
+top-views: $(TOP_OUT)/final/frydek_stm.lef $(TOP_OUT)/final/frydek_stm_slow.lib \
+           $(TOP_OUT)/final/frydek_stm_typ.lib $(TOP_OUT)/final/frydek_stm_fast.lib
+
 top-floorplan: $(TOP_OUT)/1_floorplan.odb
 top-scan: $(TOP_OUT)/2_scan.odb
 top-grid: $(TOP_OUT)/3_grid.odb
@@ -186,7 +195,7 @@ top-global-route: $(TOP_OUT)/7_global_route.odb
 top-route: $(TOP_OUT)/8_route.odb
 top-final: $(TOP_OUT)/final/frydek_stm.gds
 
-layout: slice-final top-final
+layout: slice-final top-final top-views
 
 # ---------------------------------------------------------------- GDS
 # $(call merge,LEVEL) streams the final DEF with the cells' and macros'

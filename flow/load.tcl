@@ -75,25 +75,15 @@ proc load_design {previous} {
   }
   read_sdc constraints/$level.sdc
   source $::platform/setRC.tcl
-  set_kit_via_resistance
 }
 
 # ---------------------------------------------------------------- parasitics
-# The platform's RC settings give each via cut a tenth of the resistance of
-# the kit's technology LEF (2 against 20 ohm on Via1 to Via4). Sign-off
-# extracts with the LEF's values, so estimates and extraction here use them
-# too: a path through many vias was otherwise timed 0.3 ns fast.
+# Extraction gives each via cut the resistance of the kit's technology LEF
+# (20 ohm on Via1 to Via4), as sign-off does. The estimates before routing
+# keep the platform's correlated RC settings (2 ohm a cut): with the LEF's
+# via values there, or with the clock nets held to Metal4 and Metal5, the
+# routed clock trees spread by 0.7 to 1.0 ns against 0.4 to 0.5 ns.
 set via_ohms {Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
-
-proc set_kit_via_resistance {} {
-  global via_ohms
-  set tech [ord::get_db_tech]
-  dict for {layer ohms} $via_ohms {
-    [$tech findLayer $layer] setResistance $ohms
-    # The estimator counts in the libraries' unit, kilo-ohm
-    set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
-  }
-}
 
 # Sign-off times the slow corner with 12% more wire capacitance than the
 # extraction rules give and the fast corner with 12% less (the rules' spread
@@ -123,7 +113,11 @@ proc scaled_spef {spef scale target} {
 
 # Extracted parasitics reach the timer through a SPEF file for each corner.
 proc extract_for_timing {spef} {
-  global corner corners corner_cap_scale
+  global corner corners corner_cap_scale via_ohms
+  set tech [ord::get_db_tech]
+  dict for {layer ohms} $via_ohms {
+    [$tech findLayer $layer] setResistance $ohms
+  }
   extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
   write_spef $spef
   if {[info exists corners]} {
