@@ -220,6 +220,13 @@ module stm_coarse_matcher (
   logic [COARSE_LANES-1:0][19:0]   feed_right_norm;
   logic [COARSE_LANES-1:0]         feed_right_nonzero;
 
+  // Each lane has its own copy of the step, one-hot, so that the select of
+  // its 96 feed multiplexers is a register beside them: one shared 3-bit
+  // index fanned out to all 384 across the matcher and missed the period.
+  // Bit k - 1 of a copy stands for step k; step 0 has no bit, so that the
+  // copies reset to zero like every other register.
+  logic [STEPS-2:0] lane_hot [COARSE_LANES];
+
   always_ff @(posedge matcher_clk or negedge rst_n) begin
     if (!rst_n) begin
       issuing <= 1'b0;
@@ -232,6 +239,55 @@ module stm_coarse_matcher (
       step    <= step + 3'd1;
     end
   end
+
+  for (genvar i = 0; i < COARSE_LANES; i++) begin : g_lane_hot
+    always_ff @(posedge matcher_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        lane_hot[i] <= '0;
+      end else if (shift) begin
+        lane_hot[i] <= '0;
+      end else if (issuing) begin
+        lane_hot[i] <= (lane_hot[i] == '0) ? (STEPS-1)'(1) : lane_hot[i] << 1;
+      end
+    end
+  end
+
+  // The feed of lane i from the window, candidates COARSE_LANES k + i
+  logic [COARSE_LANES-1:0][63:0] pick_stack;
+  logic [COARSE_LANES-1:0][10:0] pick_sum;
+  logic [COARSE_LANES-1:0][19:0] pick_norm;
+  logic [COARSE_LANES-1:0]       pick_nonzero;
+
+  always_comb begin
+    pick_stack   = '0;
+    pick_sum     = '0;
+    pick_norm    = '0;
+    pick_nonzero = '0;
+    for (int i = 0; i < COARSE_LANES; i++) begin
+      for (int k = 0; k < STEPS; k++) begin
+        if (k == 0 ? lane_hot[i] == '0 : lane_hot[i][k == 0 ? 0 : k - 1]) begin
+          pick_stack[i]   |= window_stack[COARSE_LANES * k + i];
+          pick_sum[i]     |= window_sum[COARSE_LANES * k + i];
+          pick_norm[i]    |= window_norm[COARSE_LANES * k + i];
+          pick_nonzero[i] |= window_nonzero[COARSE_LANES * k + i];
+        end
+      end
+    end
+  end
+
+  // synthesis translate_off
+  logic [STEPS-1:0] step_onehot;
+  assign step_onehot = STEPS'(1) << step;
+
+  always @(posedge matcher_clk) begin
+    if (rst_n) begin
+      for (int i = 0; i < COARSE_LANES; i++) begin
+        a_lane_hot : assert ({lane_hot[i], lane_hot[i] == '0} == step_onehot)
+          else $error("lane %0d select %b is not the step %0d", i, lane_hot[i], step);
+      end
+    end
+  end
+  // synthesis translate_on
 
   always_ff @(posedge matcher_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -253,12 +309,10 @@ module stm_coarse_matcher (
       end
       if (issuing) begin
         feed_step <= step;
-        for (int i = 0; i < COARSE_LANES; i++) begin
-          feed_right_stack[i]   <= window_stack[COARSE_LANES * step + i];
-          feed_right_sum[i]     <= window_sum[COARSE_LANES * step + i];
-          feed_right_norm[i]    <= window_norm[COARSE_LANES * step + i];
-          feed_right_nonzero[i] <= window_nonzero[COARSE_LANES * step + i];
-        end
+        feed_right_stack   <= pick_stack;
+        feed_right_sum     <= pick_sum;
+        feed_right_norm    <= pick_norm;
+        feed_right_nonzero <= pick_nonzero;
       end
     end
   end
