@@ -24,7 +24,8 @@ def setting(name, default=None):
 
 def fail(message):
     print(f"combined_ir: FAIL {message}")
-    sys.exit(1)
+    sys.stdout.flush()
+    os._exit(1)
 
 
 # ---------------------------------------------------------------- settings
@@ -573,4 +574,8 @@ for code in (0, 1):
     panels.append(numpy.full((4, map_w, 3), 255.0))
 write_png(os.path.join(out_dir, "combined_ir.png"), numpy.concatenate(panels[:-1], axis=0))
 
-sys.exit(0 if verdict else 1)
+# OpenROAD's Python turns sys.exit into a failing exit status, so the
+# verdict leaves through os._exit once the output is flushed.
+sys.stdout.flush()
+sys.stderr.flush()
+os._exit(0 if verdict else 1)
