@@ -198,13 +198,14 @@ IR map       static drop of VDD and VSS at the virus power
 9 Status
 ========
 
-Sign-off has not been run on either level, and no hand-off view has been
-produced yet. Every figure in these notes is a limit of the specification or
-a first-cut value of the floorplan. The following items are open:
+Both levels are laid out to GDS, and the block's LEF and timing views of
+the slow, typical and fast corners come from ``make layout``. The figures
+of the latest layouts, and what is still open, are in the repository's run
+records (run full-2). The items open for the chip are:
 
-* The landing plates and TopMetal1 branches at the supply sites are not in the
-  layout yet.
-* The combined IR solve of both levels and a flat timing run of both levels
-  are planned.
-* The scan chains are not stitched, and capture is not timed as a mode.
-* The outline can change once the slice has been synthesized at full size.
+* No level has reached SIGNOFF PASS yet; the open items are listed with
+  their reasons in the sign-off pending list and the run record.
+* The block's timing views are written from the final layout without port
+  drivers; the chip's own drivers and loads apply.
+* The supply sites are the ten TopMetal1 pins on the centreline listed in
+  section 3; the block's IR figure holds only with every site connected.
