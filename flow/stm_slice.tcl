@@ -93,4 +93,4 @@ set fill_cells        {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set slew_margin       20
 set cap_margin        15
 set setup_margin      0.4
-set eco_rounds        2
+set eco_rounds        4

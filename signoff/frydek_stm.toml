@@ -124,6 +124,9 @@ reason = "the port registers hold the access until the request level, synchroniz
 
 [[crossing]]
 scheme = "other"
-from   = ["u_regs.port_we", "u_tap.dr_shift", "u_tap.ir_shift"]
+# The registers named are the last of the chains that end outside clk;
+# they follow the stitch by location (the flow's log lists each chain's last
+# register) and change when the placement does.
+from   = ["u_tap.dr_shift", "u_tap.ir_shift"]
 to     = ["scan_out"]
 reason = "outside shift, scan_out shows the last register of a chain and carries no function; in shift every clock port carries the one shift clock"
