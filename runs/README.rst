@@ -92,9 +92,42 @@ that decided something is linked in the last column.
      - 0
      - 12,801,946
      - full_1
+   * - full-2a
+     - stm_slice
+     - 3
+     - signed off (FAIL)
+     - +0.571
+     - 0
+     - +0.130
+     - 0
+     - 0
+     - -
+     - full_2
+   * - full-2a
+     - frydek_stm
+     - 3
+     - signed off (stopped)
+     - met
+     - 0
+     - met
+     - 0
+     - 0
+     - -
+     - full_2
+   * - full-2
+     - frydek_stm
+     - 3
+     - slack only
+     - -0.147
+     - -
+     - +0.135
+     - 0
+     - 0
+     - -
+     - full_2
 
-Hold is before the clock tree and is repaired after it, except in run
-full-1, whose slack is sign-off's (func mode; hold at the fast corner for
+Hold is before the clock tree and is repaired after it, except in runs
+full-1 and full-2, whose slack is sign-off's (func mode; hold at the fast corner for
 the slice and from the flow for the top) and whose area is the standard
 cell area with filler cells. DRC is the router's. A dash marks a figure that
 the run did not produce.
