@@ -100,7 +100,25 @@ Figures of run full-2a: setup +0.571 ns, hold +0.130 ns (fast), port skew
 power 83.0 mW at the typical corner (21.4 mW of it the row buffers at one
 access every cycle), IR drop 0.835 mV over its pins, 0 DRC violations.
 
-Run full-2, whole run with ``--record``: see section 6.
+Run full-2 (four ECO rounds), whole run with ``--record`` (43 minutes for
+drc with the extra rules):
+
+.. code-block:: text
+
+   PASS  lock, design, size, structure, grid, antenna, crossings,
+         coverage, placement, bench, equiv, parasitics, corners, slack,
+         macros, lvs, power, exceptions, constrained, clocks, sdc,
+         routing, ir, rtl, gatesim, drc
+   FAIL  electrical   all 19 limits met; failed only on the pending row
+                      for the two slews of run full-2a, which the run read
+                      at its start (the row is removed since)
+   OPEN  mutants      25 of 30 caught, 26 needed
+   N/A   record       25 figures written to runs/signoff.csv
+
+Figures of run full-2: setup +0.563 ns, hold +0.130 ns, port skew 0.433 ns,
+clock skew 0.569 ns, clock latency 1.83 ns, power 83.1 mW (21.4 mW of it
+the row buffers), IR drop 0.84 mV over its pins, 0 DRC violations, 99.8%
+of lines and 99.5% of branches covered.
 
 4 Sign-off of the top
 =====================
@@ -184,7 +202,12 @@ tap that joins no segment.
 ========
 
 The figures of the slice's run full-2 are in runs/signoff.csv, written by
-the sign-off command (``--record``).
+the sign-off command (``--record``). The top has no figures there: no
+whole run of the top has ended.
+
+A third top over the same slice, with 0.1 ns func shares on the scan ports
+for the sdc check, ended its ECO at -0.489 ns in the flow and was not
+kept; the shares stay at 0 and the sdc miss stays listed.
 
 Pictures: runs/pictures/stm_slice_final.png and frydek_stm_final.png show
 the final layouts of run full-2a.
