@@ -115,6 +115,17 @@ that decided something is linked in the last column.
      - -
      - full_2
    * - full-2
+     - stm_slice
+     - 3
+     - signed off (FAIL)
+     - +0.563
+     - 0
+     - +0.130
+     - 0
+     - 0
+     - 1,642,673
+     - full_2
+   * - full-2
      - frydek_stm
      - 3
      - slack only
@@ -127,7 +138,7 @@ that decided something is linked in the last column.
      - full_2
 
 Hold is before the clock tree and is repaired after it, except in runs
-full-1 and full-2, whose slack is sign-off's (func mode; hold at the fast corner for
+full-1 and full-2, whose slack is sign-off's (hold of the full-2 top from the flow) (func mode; hold at the fast corner for
 the slice and from the flow for the top) and whose area is the standard
 cell area with filler cells. DRC is the router's. A dash marks a figure that
 the run did not produce.
