@@ -153,6 +153,10 @@ Run full-2, limited run:
                       reaches scan_out[18]
    FAIL  sdc          scan ports without a share of the func cycle
 
+A drc-only run of the full-2 top (the kit's rules without the extra ones)
+had not ended after 37 minutes and was stopped before the session closed,
+so the top's DRC is still unshown.
+
 A first full-2 top with a 1 ns func share on the scan ports missed setup
 by 0.8 ns in the flow (other paths, other placement); the share was taken
 back and is listed as pending.
