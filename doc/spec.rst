@@ -223,7 +223,9 @@ tck       tck       50.0         TAP
 
 Each domain has its own active-low reset. rst_n and reg_rst_n are asserted
 asynchronously and released through a two-stage synchronizer of their own
-clock. trst_n resets the TAP controller and its instruction register directly,
+clock. Each slice takes the synchronized rst_n through one more register of
+its own, placed beside it, and leaves reset one clk cycle after the rest of
+the core. trst_n resets the TAP controller and its instruction register directly,
 without a synchronizer, so that the TAP acts on the first TCK edge after
 release. TMS must be held at 1 while trst_n rises, and the release is timed
 against tck as recovery and removal.

@@ -69,6 +69,23 @@ module frydek_stm (
     .rst_sync_n (port_rst_n)
   );
 
+  // Each slice takes its reset from a register of its own beside it. The
+  // slice needs its reset pin settled 3 ns into the cycle, which the
+  // synchronizer's net across the die cannot give, so the slices leave
+  // reset one clk cycle after the rest of the core.
+  logic [3:0] slice_rst_q;
+  logic [3:0] slice_rst_n;
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      slice_rst_q <= '0;
+    end else begin
+      slice_rst_q <= '1;
+    end
+  end
+
+  assign slice_rst_n = test_mode ? {4{rst_n}} : slice_rst_q;
+
   // ---------------------------------------------------------------- nets
   logic [8:0]   cfg_rows;
   logic         pass_start;
@@ -281,7 +298,7 @@ module frydek_stm (
 
   stm_slice u_slice0 (
     .clk               (clk),
-    .rst_n             (core_rst_n),
+    .rst_n             (slice_rst_n[0]),
     .test_mode         (test_mode),
     .scan_en           (scan_en),
     .scan_in           (scan_in[3:0]),
@@ -311,7 +328,7 @@ module frydek_stm (
 
   stm_slice u_slice1 (
     .clk               (clk),
-    .rst_n             (core_rst_n),
+    .rst_n             (slice_rst_n[1]),
     .test_mode         (test_mode),
     .scan_en           (scan_en),
     .scan_in           (scan_in[7:4]),
@@ -341,7 +358,7 @@ module frydek_stm (
 
   stm_slice u_slice2 (
     .clk               (clk),
-    .rst_n             (core_rst_n),
+    .rst_n             (slice_rst_n[2]),
     .test_mode         (test_mode),
     .scan_en           (scan_en),
     .scan_in           (scan_in[11:8]),
@@ -371,7 +388,7 @@ module frydek_stm (
 
   stm_slice u_slice3 (
     .clk               (clk),
-    .rst_n             (core_rst_n),
+    .rst_n             (slice_rst_n[3]),
     .test_mode         (test_mode),
     .scan_en           (scan_en),
     .scan_in           (scan_in[15:12]),
