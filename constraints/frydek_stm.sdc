@@ -108,12 +108,13 @@ if {$block_mode eq "func"} {
   set_output_delay {*}$clk_reference -min 0.0 $stream_outputs
 
   # -------------------------------------------------------------- scan ports
-  # The chains carry test data only in shift. In func the tester neither
-  # drives nor reads them, so the outside takes no share of the cycle, and
-  # the chains of the eastern slices can cross the die to the west edge.
-  set_input_delay  {*}$clk_reference -max 0.0 [get_ports scan_in*]
+  # The chains carry test data only in shift, where they have 16 ns. In
+  # func the chip's wiring to its own pins takes 0.5 ns, which leaves the
+  # chains of the eastern slices most of the cycle to cross the die to the
+  # west edge.
+  set_input_delay  {*}$clk_reference -max 0.5 [get_ports scan_in*]
   set_input_delay  {*}$clk_reference -min 0.0 [get_ports scan_in*]
-  set_output_delay {*}$clk_reference -max 0.0 [get_ports scan_out*]
+  set_output_delay {*}$clk_reference -max 0.5 [get_ports scan_out*]
   set_output_delay {*}$clk_reference -min 0.0 [get_ports scan_out*]
 
   # -------------------------------------------------------------- register port

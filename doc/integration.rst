@@ -56,6 +56,7 @@ ports              mode   external delay     period (ns)
 s_axis_*, m_axis_* func   0 to 3.5           7.8125
 reg_*              func   0 to 8.0           20.0
 tms, tdi, tdo      func   0 to 20.0          50.0
+scan_in, scan_out  func   0 to 0.5           7.8125
 every port         shift  0 to 16.0          40.0
 ================== ====== ================== ============
 

@@ -69,6 +69,10 @@ set scan_edge  left
 set scan_ports {16 17 18 19}
 set scan_row   37.8
 
+# No chain ends on a synchronizer stage, a register that a crossing starts
+# from, or a slice's reset register.
+set scan_end_exclude {*.stage1* *.stage2* u_regs.*_level* u_regs.bist_status* u_regs.access_rdata* slice_rst_q*}
+
 # ---------------------------------------------------------------- placement
 set signal_layers   {Metal2 Metal5}
 set place_density   0.60

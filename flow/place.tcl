@@ -16,7 +16,10 @@ global_placement -timing_driven -routability_driven -density $place_density
 source flow/grid_common.tcl
 source flow/netlist_common.tcl
 source flow/scan_stitch.tcl
-set chain_lengths [stitch_scan_chains $scan_ports $scan_edge $scan_row]
+if {![info exists scan_end_exclude]} {
+  set scan_end_exclude {*.stage1* *.stage2*}
+}
+set chain_lengths [stitch_scan_chains $scan_ports $scan_edge $scan_row clk $scan_end_exclude]
 set shortest [tcl::mathfunc::min {*}$chain_lengths]
 set longest  [tcl::mathfunc::max {*}$chain_lengths]
 if {$longest > 1.1 * $shortest} {

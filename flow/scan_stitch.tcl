@@ -117,12 +117,34 @@ proc chain_order {units edge row} {
   return $order
 }
 
+# A chain must not end on a synchronizer stage or on a register that a
+# crossing starts from, or scan_out would carry that crossing. The last
+# unit that is a single register outside the given name patterns moves to
+# the end of the order.
+proc end_on_plain_register {order exclude} {
+  for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
+    set unit [lindex $order $index]
+    if {[llength $unit] != 1} continue
+    set name [[lindex $unit 0] getName]
+    set plain 1
+    foreach pattern $exclude {
+      if {[string match $pattern $name]} {
+        set plain 0
+      }
+    }
+    if {$plain} {
+      return [concat [lreplace $order $index $index] [list $unit]]
+    }
+  }
+  error "no register may end the chain"
+}
+
 # ---------------------------------------------------------------- stitching
 # Chains of the level: flops split by location into as many strips as
 # chains, each strip running away from the edge with the scan ports, and
 # each chain one clock domain after another, with a lockup latch at each
 # change. Returns each chain's length.
-proc stitch_scan_chains {ports edge row} {
+proc stitch_scan_chains {ports edge row {main_clock clk} {end_exclude {*.stage1* *.stage2*}}} {
   set block [ord::get_db_block]
   set db    [ord::get_db]
   set latch_master [$db findMaster sg13g2_dllrq_1]
@@ -160,7 +182,8 @@ proc stitch_scan_chains {ports edge row} {
   foreach port $ports strip $strips {
     # Falling-edge flops go first, so that each flop still shifts once a
     # cycle, and the rising-edge flops of their clock follow them. The other
-    # clocks come after in order of their names.
+    # clocks come after in order of their names, and the main clock's
+    # rising edge last, so that scan_out shows a register of that clock.
     set domains {}
     set falling {}
     foreach unit $strip {
@@ -170,9 +193,9 @@ proc stitch_scan_chains {ports edge row} {
         lappend falling [lindex $key 0]
       }
     }
-    set keys [lsort -command [list apply {{falling a b} {
-      set rank_a [expr {[lindex $a 0] in $falling ? 0 : 1}]
-      set rank_b [expr {[lindex $b 0] in $falling ? 0 : 1}]
+    set keys [lsort -command [list apply {{falling main a b} {
+      set rank_a [expr {[lindex $a 0] in $falling ? 0 : ($a eq [list $main rise] ? 2 : 1)}]
+      set rank_b [expr {[lindex $b 0] in $falling ? 0 : ($b eq [list $main rise] ? 2 : 1)}]
       if {$rank_a != $rank_b} {
         return [expr {$rank_a - $rank_b}]
       }
@@ -180,7 +203,10 @@ proc stitch_scan_chains {ports edge row} {
         return [string compare [lindex $a 0] [lindex $b 0]]
       }
       expr {[lindex $a 1] eq [lindex $b 1] ? 0 : ([lindex $a 1] eq "fall" ? -1 : 1)}
-    }} $falling] [dict keys $domains]]
+    }} $falling $main_clock] [dict keys $domains]]
+    if {[lindex $keys end] ne [list $main_clock rise]} {
+      error "chain $port has no flop on the rising edge of $main_clock"
+    }
 
     set scan_in  [$block findBTerm "scan_in\[$port\]"]
     set scan_out [$block findBTerm "scan_out\[$port\]"]
@@ -198,6 +224,10 @@ proc stitch_scan_chains {ports edge row} {
     set falling_flops 0
     foreach key $keys {
       set clock_port [lindex $key 0]
+      set order [chain_order [dict get $domains $key] $edge $row]
+      if {$key eq [lindex $keys end]} {
+        set order [end_on_plain_register $order $end_exclude]
+      }
       # A flop on a falling edge already hands its bit on half a cycle
       # ahead of any rising edge, so only a rising edge needs a latch.
       if {$previous_flop ne "" && $clock_port ne [lindex $previous_key 0]
@@ -220,7 +250,7 @@ proc stitch_scan_chains {ports edge row} {
         connect_pin $latch Q $previous_net
         incr lockups
       }
-      foreach unit [chain_order [dict get $domains $key] $edge $row] {
+      foreach unit $order {
         foreach flop $unit {
           connect_pin $flop SCD $previous_net
           set previous_net [[$flop findITerm Q] getNet]

@@ -70,14 +70,14 @@ reason = "the register port addresses 32-bit words, so the byte address bits are
 # ----------------------------------------------------------------------------
 # Port budgets beyond the specification's
 # ----------------------------------------------------------------------------
-# In func the tester neither drives nor reads the scan ports, so they take
-# no share of the cycle outside the block. trst_n is timed against tck like
+# In func the scan ports carry no test data, so the outside keeps only the
+# chip's wiring to its own pins, 0.5 ns. trst_n is timed against tck like
 # the other TAP inputs.
 [[timing.port]]
 name      = ["scan_in*", "scan_out*"]
 modes     = ["func"]
-input_ns  = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns  = [0.0, 0.5]
+output_ns = [0.0, 0.5]
 
 [[timing.port]]
 name     = ["trst_n"]
@@ -121,12 +121,3 @@ scheme = "qualified"
 from   = ["u_regs.port_word", "u_regs.port_wdata", "u_regs.port_we"]
 to     = ["u_regs.access_word", "u_regs.access_wdata", "u_regs.access_we"]
 reason = "the port registers hold the access until the request level, synchronized into clk, starts it"
-
-[[crossing]]
-scheme = "other"
-# The registers named are the last of the chains that end outside clk;
-# they follow the stitch by location (the flow's log lists each chain's last
-# register) and change when the placement does.
-from   = ["u_tap.dr_shift", "u_tap.ir_shift"]
-to     = ["scan_out"]
-reason = "outside shift, scan_out shows the last register of a chain and carries no function; in shift every clock port carries the one shift clock"
