@@ -17,6 +17,25 @@ proc layout_faults {} {
     [sta::max_fanout_violation_count]
 }
 
+# A round counts as better when it meets hold where the best did not, or
+# leaves fewer slew, load and fanout faults, or as many with more setup
+# slack.
+proc round_better {faults best} {
+  lassign $faults setup hold slews loads fanouts
+  lassign $best best_setup best_hold best_slews best_loads best_fanouts
+  set met [expr {$hold >= 0}]
+  set best_met [expr {$best_hold >= 0}]
+  if {$met != $best_met} {
+    return $met
+  }
+  set limits [expr {$slews + $loads + $fanouts}]
+  set best_limits [expr {$best_slews + $best_loads + $best_fanouts}]
+  if {$limits != $best_limits} {
+    return [expr {$limits < $best_limits}]
+  }
+  expr {$setup > $best_setup}
+}
+
 proc needs_repair {faults} {
   global hold_margin setup_margin
   lassign $faults setup hold slews loads fanouts
@@ -103,6 +122,9 @@ proc upsize_late_clock_buffers {} {
 extract_for_timing $level_dir/reports/9_eco.spef
 set faults [layout_faults]
 puts [format "routed: setup %.3f ns, hold %.3f ns, %d slew, %d load, %d fanout faults" {*}$faults]
+save_stage 9_eco
+set best $faults
+set best_round 0
 set before_clock [instance_places]
 set clock_fixes [upsize_late_clock_buffers]
 set rounds 0
@@ -147,9 +169,17 @@ while {($clock_fixes > 0 || [needs_repair $faults]) && $rounds < $eco_rounds} {
   set faults [layout_faults]
   puts [format "eco round %d: setup %.3f ns, hold %.3f ns, %d slew, %d load, %d fanout faults" \
     $rounds {*}$faults]
+
+  # Rerouting can undo a round's gains where the wires are crowded. The
+  # best layout so far is kept, and the rounds stop at one that is worse.
+  if {![round_better $faults $best]} {
+    puts "eco round $rounds is no better than round $best_round, which is kept"
+    break
+  }
+  save_stage 9_eco
+  set best $faults
+  set best_round $rounds
 }
 if {$rounds == 0} {
   puts "no repair needed on the routed layout"
 }
-
-save_stage 9_eco

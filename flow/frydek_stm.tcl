@@ -108,6 +108,13 @@ set antenna_cell      sg13g2_antennanp
 set antenna_margin    30
 set fill_cells        {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
+# Hold is not repaired on global routes. Their estimate of the top's clock
+# wires showed 2,063 ends short of hold and took 4,915 delay cells, where
+# the extracted layout had the same paths 0.7 to 1.1 ns over the margin
+# and 1 ns short of setup (run full-3). The ECO repairs hold on the
+# extracted layout.
+set global_route_hold_repair 0
+
 # ---------------------------------------------------------------- repair after routing
 # Repairs keep these margins in hand: sign-off extracts the slow corner
 # with the kit's maximum RC, about 11% over the nominal rules of the flow.

@@ -62,7 +62,9 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin
+if {![info exists global_route_hold_repair] || $global_route_hold_repair} {
+  repair_timing -hold -hold_margin $hold_margin
+}
 detailed_placement
 global_route -end_incremental
 
