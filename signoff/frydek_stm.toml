@@ -38,6 +38,8 @@ name = "stm_slice"
 lef  = "$build/stm_slice/final/stm_slice.lef"
 gds  = "$build/stm_slice/final/stm_slice.gds"
 lib  = { slow = "$build/stm_slice/final/stm_slice_slow.lib", typical = "$build/stm_slice/final/stm_slice_typ.lib", fast = "$build/stm_slice/final/stm_slice_fast.lib" }
+# The slice's own whole run, in which drc and lvs passed on this GDS
+report = "$build/signoff/stm_slice/report.json"
 
 # ----------------------------------------------------------------------------
 # Decks
