@@ -134,8 +134,13 @@ while {($clock_fixes > 0 || [needs_repair $faults]) && $rounds < $eco_rounds} {
   set clock_fixes 0
   remove_fillers
   global_route -start_incremental
-  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+  if {![info exists eco_setup_rounds] || $rounds <= $eco_setup_rounds} {
+    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+  } else {
+    repair_design -slew_margin $eco_late_slew_margin -cap_margin $eco_late_slew_margin
+    repair_timing -setup -setup_margin 0 -repair_tns 0
+  }
   repair_timing -hold -hold_margin $hold_margin
   detailed_placement
 

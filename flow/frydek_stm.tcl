@@ -122,4 +122,11 @@ set global_route_hold_repair 0
 set slew_margin       35
 set cap_margin        15
 set setup_margin      0.4
-set eco_rounds        4
+set eco_rounds        6
+
+# Setup repair touches thousands of nets, and their new routes detour
+# through the crowded band over the slices. After the first round the ECO
+# repairs only hold, the worst setup path, and the slews and loads within a
+# small margin of their limits, which touches far fewer nets.
+set eco_setup_rounds     1
+set eco_late_slew_margin 10
