@@ -37,7 +37,7 @@ flat-timing:
 	status=0; \
 	for corner in $(FLAT_CORNERS); do \
 	  $(FLAT_INPUTS) FLAT_CORNER=$$corner FLAT_MODES="$(FLAT_MODES)" FLAT_OUT=$(FLAT_OUT) \
-	  FLAT_KNOWN_MISSES=$(FLAT_KNOWN_MISSES) \
+	  FLAT_KNOWN_MISSES=$(FLAT_KNOWN_MISSES) FLAT_UNREAD_INPUTS="$(FLAT_UNREAD_INPUTS)" \
 	  $(MEASURE) $(FLAT_OUT)/timing_$$corner.time $(STA_RUN) scripts/flat_timing.tcl \
 	    > $(FLAT_OUT)/timing_$$corner.log 2>&1 || status=1; \
 	  grep -E '^(FAIL|NOTE|flat_timing):' $(FLAT_OUT)/timing_$$corner.log; \
@@ -60,9 +60,10 @@ clock-check:
 # that the damage gives. The timing check gets 2 pF more on the net that
 # leaves u_slice1 at res_valid, which must miss setup out of that copy, a
 # slice file without the net of one flop's output, which must leave that
-# driver without parasitics, and a missing file. The clock check gets 5 pF
-# more on the root net of the top's tree, which must break the limit on
-# insertion delay.
+# driver without parasitics, a missing file, and an empty list of unread
+# inputs, which must leave func with unconstrained endpoints. The clock
+# check gets 5 pF more on the root net of the top's tree, which must break
+# the limit on insertion delay.
 FAULT_OUT            = $(FLAT_OUT)/faults
 FAULT_BOUNDARY_PIN  ?= u_slice1:res_valid
 FAULT_SLICE_DRIVER  ?= res_valid$$_DFF_PN0_:Q
@@ -100,6 +101,14 @@ flat-timing-fault: $(FLAT_TOP_SPEF) $(FLAT_SLICE_SPEF)
 	  echo "missing top parasitics: rejected"; \
 	else \
 	  echo "missing top parasitics: failed for another reason"; missed="$$missed missing"; \
+	fi; \
+	if $(STA_MAKE) flat-timing FLAT_CORNERS=slow FLAT_OUT=$(FAULT_OUT)/unread \
+	     FLAT_UNREAD_INPUTS= > /dev/null 2>&1; then \
+	  echo "unread inputs left off the list passed"; missed="$$missed unread"; \
+	elif grep -q '^FAIL: func: There are .* unconstrained endpoints' $(FAULT_OUT)/unread/timing_slow.log; then \
+	  echo "unread inputs left off the list: rejected, $$(grep -m1 'unconstrained endpoints' $(FAULT_OUT)/unread/timing_slow.log)"; \
+	else \
+	  echo "unread inputs left off the list: failed for another reason"; missed="$$missed unread"; \
 	fi; \
 	[ -z "$$missed" ]
 
