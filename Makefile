@@ -9,6 +9,10 @@ include flow/flow.mk
 -include tools/sta.mk
 
 LEVELS     := stm_slice frydek_stm
+
+# The register port addresses 32-bit words, so the byte address bits are
+# never read and have no path for flat timing to constrain.
+FLAT_UNREAD_INPUTS := reg_addr[0] reg_addr[1]
 SIGNOFF    ?= signoff
 SIGNOFF_J  ?= 4
 CI_LOGS    := build/ci

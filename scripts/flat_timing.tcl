@@ -132,9 +132,29 @@ foreach mode $modes {
   set channel [open $out/${mode}_check_setup.rpt w]
   puts $channel $report
   close $channel
+  # An input that the block never reads has no path to time. Those named
+  # in FLAT_UNREAD_INPUTS may stand as unconstrained endpoints, and no
+  # other endpoint may.
+  set unread {}
+  if {[info exists ::env(FLAT_UNREAD_INPUTS)]} {
+    set unread $::env(FLAT_UNREAD_INPUTS)
+  }
+  set listing ""
   foreach line [split $report "\n"] {
     if {[regexp {^Warning: (.*)$} $line -> warning]} {
-      fail "$mode: $warning"
+      set listing ""
+      if {[regexp {unconstrained endpoints} $warning]} {
+        set listing $warning
+      } else {
+        fail "$mode: $warning"
+      }
+    } elseif {$listing ne "" && [regexp {^\s+(\S+)\s*$} $line -> endpoint]} {
+      if {$endpoint in $unread && [get_ports -quiet $endpoint] ne ""
+          && [get_property [get_ports $endpoint] direction] eq "input"} {
+        puts "NOTE: $mode: unread input $endpoint is unconstrained"
+      } else {
+        fail "$mode: $listing ($endpoint)"
+      }
     }
   }
   if {[string trim $report] ne "" && ![regexp {Warning: } $report]} {
