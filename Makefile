@@ -68,12 +68,13 @@ clean:
 # are the virus powers of each level (W) from the sign-off power check; the
 # solve scales them by 1.25 and holds each rail to 24 mV.
 IR_OUT        ?= $(FLOW_OUT)/ir
-# Virus powers of run full-1: the top's own cells (sign-off power, typical
-# corner) and one slice with its row buffers at one access every cycle
-IR_TOP_POWER_W   ?= 0.0290
+# Virus powers from sign-off's power check at the typical corner: the
+# top's own cells (run full-3) and one slice with its row buffers at one
+# access every cycle (run full-2)
+IR_TOP_POWER_W   ?= 0.0310
 IR_TOP_MACRO_W   ?= 0.0000
-IR_SLICE_POWER_W ?= 0.0834
-IR_SLICE_MACRO_W ?= 0.0215
+IR_SLICE_POWER_W ?= 0.0831
+IR_SLICE_MACRO_W ?= 0.0214
 IR_KIT        := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 IR_INPUTS      = IR_TECH_LEF=$(IR_KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef \
                  IR_CELL_LEFS="$(IR_KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
