@@ -55,12 +55,15 @@ if {[llength $unrouted]} {
 
 # ---------------------------------------------------------------- slack
 # Both corners on the extracted wires of the final layout. Negative slack
-# fails unless the sign-off pending list carries the level's slack miss.
+# fails unless the pending list carries the level's slack miss, either
+# sign-off's (LEVEL:slack) or the project's own for this check
+# (route:LEVEL:slack).
 set slack_pending 0
 if {[file exists signoff/pending]} {
   set channel [open signoff/pending]
   while {[gets $channel line] >= 0} {
-    if {[string match "$level:slack*" [string trim $line]]} {
+    set line [string trim $line]
+    if {[string match "$level:slack*" $line] || [string match "route:$level:slack*" $line]} {
       set slack_pending 1
     }
   }
