@@ -200,7 +200,15 @@ foreach {net_name other_name side} {VDD VSS 1 VSS VDD -1} {
 }
 
 # ---------------------------------------------------------------- block pins
-# The block's supply pins are the via arrays' own areas on the plates.
+# The block's supply pins are the via arrays' own areas on the plates,
+# snapped to the manufacturing grid: the array centres fall on tenths of
+# the die width, and eight of the ten lie off the 5 nm grid.
+set grid [[ord::get_db_tech] getManufacturingGrid]
+proc on_grid {microns} {
+  global grid
+  expr {round([ord::microns_to_dbu $microns] / double($grid)) * $grid}
+}
+
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
   set bterm [$block findBTerm $net_name]
@@ -214,10 +222,10 @@ foreach net_name {VDD VSS} {
     lassign $plate plate_net centre_x
     if {$plate_net ne $net_name} continue
     odb::dbBox_create $pin $top1 \
-      [ord::microns_to_dbu [expr {$centre_x - $tap_width / 2.0}]] \
-      [ord::microns_to_dbu [expr {$centre_y - $tap_height / 2.0}]] \
-      [ord::microns_to_dbu [expr {$centre_x + $tap_width / 2.0}]] \
-      [ord::microns_to_dbu [expr {$centre_y + $tap_height / 2.0}]]
+      [on_grid [expr {$centre_x - $tap_width / 2.0}]] \
+      [on_grid [expr {$centre_y - $tap_height / 2.0}]] \
+      [on_grid [expr {$centre_x + $tap_width / 2.0}]] \
+      [on_grid [expr {$centre_y + $tap_height / 2.0}]]
   }
   $pin setPlacementStatus FIRM
 }
