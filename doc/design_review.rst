@@ -213,7 +213,8 @@ and S2 are in the top grid of the layout.
        arrays fed the block. With that mended, the final slice of the
        second layout pass under the top of run full-1, at the virus powers
        of run full-1 times 1.25, reads 22.3 mV on VDD and 11.7 mV on VSS
-       against 24 mV, every array delivering 57 to 96 mA.
+       against 24 mV, every array delivering 57 to 96 mA. The top of run
+       full-3 over the slice of run full-2 reads 22.1 mV and 11.8 mV.
    * - S3
      - At L = 8 a row takes 640 cycles and the goal allows 652.8. At a row
        start the 32 right stacks in the window all belong to the old row, and
@@ -263,7 +264,35 @@ and S2 are in the top grid of the layout.
      - tap (TMS = 0, 1, 0, 0 on the first TCK edges after trst_n, IDCODE
        0x1F57_D001), sign-off slack check (recovery and removal of trst_n)
 
-4 Tests
+4 Change after the RTL freeze
+=============================
+
+One change reached the architecture after the freeze: each slice takes the
+synchronized rst_n through a register of its own (4.2), because the
+synchronizer's net across the die missed setup into a slice's rst_n in
+run full-2. The case below was worked through it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - ID
+     - Case
+     - Severity
+     - Outcome
+     - Test
+   * - C1
+     - The slices leave reset one clk cycle after the rest of the core. A
+       transfer that the top sends to a slice in that cycle would be lost,
+       and during shift the register could pulse the slices' reset.
+     - none
+     - Nothing reaches a slice before a pass starts, which takes a register
+       write through the bridge, several cycles after the release. In
+       test_mode the slices take rst_n directly, as the synchronizers do.
+     - resets (every reset alone with an access in the first cycle after
+       it), workload, netlist scan shift of all 20 chains
+
+5 Tests
 =======
 
 The tests named above are listed below with their state after run full-1.

@@ -121,7 +121,7 @@ that decided something is linked in the last column.
      - +0.563
      - 0
      - +0.130
-     - 0
+     - 663
      - 0
      - 1,642,673
      - full_2
@@ -132,13 +132,61 @@ that decided something is linked in the last column.
      - -0.147
      - -
      - +0.135
-     - 0
+     - -
      - 0
      - -
      - full_2
+   * - full-3a
+     - frydek_stm
+     - 3
+     - ECO (stopped)
+     - -0.653
+     - -
+     - +0.131
+     - 1,237
+     - 0
+     - -
+     - full_3
+   * - full-3b
+     - frydek_stm
+     - 3
+     - signed off (partial)
+     - met
+     - 0
+     - met
+     - 1,237
+     - 0
+     - -
+     - full_3
+   * - full-3c
+     - frydek_stm
+     - 3
+     - signed off (partial)
+     - -0.016
+     - -0.016
+     - +0.138
+     - 1,237
+     - 0
+     - -
+     - full_3
+   * - full-3d
+     - frydek_stm
+     - 3
+     - signed off
+     - +0.197
+     - 0
+     - +0.138
+     - 1,237
+     - 0
+     - -
+     - full_3
 
-Hold is before the clock tree and is repaired after it, except in runs
-full-1 and full-2, whose slack is sign-off's (hold of the full-2 top from the flow) (func mode; hold at the fast corner for
-the slice and from the flow for the top) and whose area is the standard
-cell area with filler cells. DRC is the router's. A dash marks a figure that
-the run did not produce.
+Hold is before the clock tree and is repaired after it, except in the
+signed-off rows of runs full-1 to full-3, whose slack is sign-off's (func
+mode; hold at the fast corner; the full-2 top's hold and the full-3a row
+are the flow's). Their area is the standard cell area with filler cells.
+Overflow is the global router's last count of tracks over capacity (the
+full-2 rows gave 0 before, from the router's markers; the full-2 top's
+count is lost); detailed routing ended without markers in every routed
+run. DRC is the router's. A dash marks a figure that the run did not
+produce.
