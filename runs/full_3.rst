@@ -209,7 +209,17 @@ The clock check fails at the top: the macros lead the top's mean flop by
 spread from 3.165 to 3.949 ns at the slow corner. Sign-off's own clock check, which holds the port registers
 to the mean arrival, passes.
 
-6 Not run, and open
+6 Run full-3e
+=============
+
+The top built again from the power grid on with the snapped pin boxes went
+through the same six ECO rounds (round 5 kept, -0.179 ns and one slew
+fault in the flow). Its final DEF equals that of run full-3d line for line
+outside the PINS section, where the ten supply pin boxes moved by 1 to
+3 nm onto the 5 nm grid. The sign-off figures of run full-3d therefore
+stand for it; its drc has not been run.
+
+7 Not run, and open
 ===================
 
 * The slice was not built again: its netlist and placement are unchanged,
