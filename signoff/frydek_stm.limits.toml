@@ -86,3 +86,9 @@ load_ff = 20.0
 figure = "throughput_ratio"
 value  = "bench_row_cycles * bench_lanes / 5120"
 max    = 1.02
+
+# Outline at the slice's 63% starting utilization and the 2:1 shape
+# (specification, Floorplan): die 5431.68 x 2715.84 um
+[[goal]]
+figure = "die_area_um2"
+max    = 14760000

@@ -27,3 +27,12 @@ name           = ["*"]
 modes          = ["shift"]
 period_ns      = 40.0
 uncertainty_ns = [0.05, 1.2]
+
+# ----------------------------------------------------------------------
+# Goals
+# ----------------------------------------------------------------------
+# Outline at 63% starting utilization of the free area
+# (specification, Floorplan): slice 1337.76 x 1928.64 um
+[[goal]]
+figure = "die_area_um2"
+max    = 2582000
