@@ -77,27 +77,6 @@ set scan_end_exclude {*.stage1* *.stage2* u_regs.*_level* u_regs.bist_status* u_
 set signal_layers   {Metal2 Metal5}
 set place_density   0.60
 
-# Units by region, first match first. Only registers carry these names,
-# and the rest of the logic follows its neighbours. The wrappers of the
-# tier 1 macros and their BIST engines join band 1, where the macros' pins
-# face. The other parts of the collector and distributor, the coarse map's
-# arbiter and its BIST engine stay free to sit between the units that they
-# join.
-set region_units {
-  matcher {u_coarse_matcher.* u_pyramid.u_pyr_sum_* u_pyramid.u_coarse_row_* u_pyramid.u_sum_bist.* u_pyramid.u_row_bist.*}
-  stream  {u_input.* u_pyramid.g_camera*}
-  west    {u_tap.* u_port_reset_sync.* u_regs.access_* u_regs.port_* u_regs.reg_rdata* u_regs.request_level*
-           u_regs.acknowledge_level* u_regs.u_request_sync.* u_regs.u_acknowledge_sync.* u_regs.u_port_reset_sync.*}
-  slice0  {u_distributor.g_stage[[]0]* slice_rst_q[[]0]*}
-  slice1  {u_distributor.g_stage[[]1]* slice_rst_q[[]1]*}
-  slice2  {u_distributor.g_stage[[]2]* slice_rst_q[[]2]*}
-  slice3  {u_distributor.g_stage[[]3]* slice_rst_q[[]3]*}
-}
-set stream_half_width 450.0
-set slice_end_depth   0.0
-set west_width        150.0
-set matcher_fenced    0
-
 # ---------------------------------------------------------------- clock tree
 # The SRAMs' clock pins lead the mean flop arrival by this much, taken from
 # a tree net within the reach of their gates and padded with small

@@ -10,11 +10,6 @@ file mkdir $reports
 
 # ---------------------------------------------------------------- global placement
 set_routing_layers -signal [join $signal_layers -]
-if {[info exists region_units]} {
-  source flow/top_regions.tcl
-  set region_labels [label_cells $region_units]
-  make_regions [top_region_boxes] $region_labels
-}
 global_placement -timing_driven -routability_driven -density $place_density
 
 # ---------------------------------------------------------------- scan chains
