@@ -6,6 +6,15 @@ set ::clock_tree_built 1
 set ::env(FLOW_CORNERS) "slow fast"
 source flow/load.tcl
 read_def $::env(CHECK_DEF)
+
+# The final SPEF at each corner's capacitance scale, as sign-off reads it,
+# and ahead of the constraints as in load_design
+set spef [file rootname $::env(CHECK_DEF)].spef
+foreach corner_name {slow fast} {
+  set target [file rootname $::env(CHECK_DEF)]_check_$corner_name.spef
+  scaled_spef $spef [dict get $corner_cap_scale $corner_name] $target
+  read_spef -corner $corner_name $target
+}
 read_sdc constraints/$level.sdc
 set_propagated_clock [all_clocks]
 
@@ -68,14 +77,6 @@ if {[file exists signoff/pending]} {
     }
   }
   close $channel
-}
-
-# The final SPEF at each corner's capacitance scale, as sign-off reads it
-set spef [file rootname $::env(CHECK_DEF)].spef
-foreach corner_name {slow fast} {
-  set target [file rootname $::env(CHECK_DEF)]_check_$corner_name.spef
-  scaled_spef $spef [dict get $corner_cap_scale $corner_name] $target
-  read_spef -corner $corner_name $target
 }
 foreach corner_name {slow fast} {
   set setup [sta::worst_slack -max -corner $corner_name]

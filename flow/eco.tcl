@@ -7,7 +7,7 @@ source flow/load.tcl
 source flow/grid_common.tcl
 source flow/netlist_common.tcl
 source flow/route_common.tcl
-load_design 8_route
+load_design 8_route $level_dir/reports/9_eco.spef
 set_propagated_clock [all_clocks]
 
 # ---------------------------------------------------------------- state
@@ -119,7 +119,6 @@ proc upsize_late_clock_buffers {} {
 # A round repairs on extracted wires, legalizes, and routes again only the
 # nets whose cells were added, resized or moved. The others keep their
 # wires.
-extract_for_timing $level_dir/reports/9_eco.spef
 set faults [layout_faults]
 puts [format "routed: setup %.3f ns, hold %.3f ns, %d slew, %d load, %d fanout faults" {*}$faults]
 save_stage 9_eco

@@ -30,9 +30,13 @@ if {$level eq "frydek_stm"} {
 set cell_corners {slow slow_1p08V_125C fast fast_1p32V_m40C typ typ_1p20V_25C}
 set sram_corners {slow slow_1p08V_125C fast fast_1p32V_m55C typ typ_1p20V_25C}
 
+# The cells' Liberty is the platform's copy, which sign-off reads. The kit's
+# own (libs.ref, a later revision) has other delay tables and wider pin
+# capacitance ranges, and read the top's worst path 0.35 ns slower at the
+# slow corner. The memories' views are the same in both.
 proc corner_libraries {corner} {
-  global kit level sram_masters cell_corners sram_corners
-  set files [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $cell_corners $corner].lib]
+  global kit platform level sram_masters cell_corners sram_corners
+  set files [list $platform/lib/sg13g2_stdcell_[dict get $cell_corners $corner].lib]
   foreach macro $sram_masters {
     lappend files $kit/sg13g2_sram/lib/${macro}_[dict get $sram_corners $corner].lib
   }
@@ -65,13 +69,20 @@ if {[info exists ::env(FLOW_CORNERS)]} {
 # layout, and keep the hold checks that shift needs.
 set ::env(SDC_SCAN_FREE) 1
 
-proc load_design {previous} {
+# A routed stage can have its wires extracted before the constraints are
+# read, as sign-off does, so that at_mean_arrival picks the port budgets'
+# reference registers by their clock arrivals on those wires. Picked on bare
+# wires, they moved the budgets by 0.06 ns at the fast corner.
+proc load_design {previous {spef ""}} {
   global level level_dir
   if {$previous eq ""} {
     read_verilog $::env(NETLIST)
     link_design $level
   } else {
     read_db $level_dir/$previous.odb
+  }
+  if {$spef ne ""} {
+    extract_for_timing $spef
   }
   read_sdc constraints/$level.sdc
   source $::platform/setRC.tcl

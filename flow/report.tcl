@@ -13,16 +13,18 @@ set ::clock_tree_built $clocked
 source flow/load.tcl
 source flow/netlist_common.tcl
 source flow/scan_stitch.tcl
-load_design $stage
-if {$clocked} {
-  set_propagated_clock [all_clocks]
-}
 set reports $level_dir/reports
 file mkdir $reports
 set base $reports/${stage}_$corner
 if {$routed} {
-  extract_for_timing $base.spef
+  load_design $stage $base.spef
 } else {
+  load_design $stage
+}
+if {$clocked} {
+  set_propagated_clock [all_clocks]
+}
+if {!$routed} {
   estimate_parasitics -placement
 }
 

@@ -9,6 +9,7 @@ set corner       $::env(FLAT_CORNER)
 set modes        $::env(FLAT_MODES)
 set slice_copies {u_slice0 u_slice1 u_slice2 u_slice3}
 set kit          $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform     $::env(FLOW_HOME)/platforms/ihp-sg13g2
 
 # ---------------------------------------------------------------- inputs
 # A missing input stops the session before anything is read.
@@ -22,12 +23,13 @@ foreach name {FLAT_TOP_NETLIST FLAT_SLICE_NETLIST FLAT_TOP_SPEF FLAT_SLICE_SPEF}
 }
 
 # ---------------------------------------------------------------- libraries
+# The cells' Liberty is the platform's copy, as in the layout and sign-off.
 set cell_corners {slow slow_1p08V_125C fast fast_1p32V_m40C}
 set sram_corners {slow slow_1p08V_125C fast fast_1p32V_m55C}
 if {![dict exists $cell_corners $corner]} {
   error "unknown corner $corner"
 }
-set libraries [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $cell_corners $corner].lib]
+set libraries [list $platform/lib/sg13g2_stdcell_[dict get $cell_corners $corner].lib]
 foreach macro {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist} {
   lappend libraries $kit/sg13g2_sram/lib/${macro}_[dict get $sram_corners $corner].lib
 }
