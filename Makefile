@@ -7,6 +7,7 @@ include flow/flow.mk
 -include tools/equiv.mk
 -include tools/netsim.mk
 -include tools/sta.mk
+include flow/release.mk
 
 LEVELS     := stm_slice frydek_stm
 

@@ -53,6 +53,18 @@ scan_in                  in    20    clk      scan chain inputs
 scan_out                 out   20    clk      scan chain outputs
 ======================== ===== ===== ======== ==================================
 
+The outputs take the values below while a reset is asserted.
+
+==================================== ========= =================================
+outputs                              reset     value
+==================================== ========= =================================
+s_axis_left_tready,                  rst_n     0
+s_axis_right_tready, m_axis_tvalid
+m_axis_tdata, tdest, tlast, tuser    rst_n     0
+reg_ack, reg_rdata                   reg_rst_n 0 (rst_n leaves both as they are)
+tdo                                  trst_n    0
+==================================== ========= =================================
+
 2 Streams
 =========
 
@@ -62,8 +74,21 @@ for TVALID. The input streams' TDATA, TVALID, TLAST and TUSER go straight into
 flops, and TREADY comes from a flop, so the input holds a two-beat skid
 buffer. m_axis_tready is captured in a flop and also drives the enables of
 the output register through one gate, because AXI4-Stream lets a beat leave
-in the cycle in which TREADY rises. The formats and the order of beats are given in the specification
-(sections 3.2 and 3.3).
+in the cycle in which TREADY rises. The formats and the order of beats are
+given in the block specification, sections 3.2 and 3.3.
+
+Both input TREADYs are low while no pass runs. A pass takes exactly ROWS x
+640 beats from each input and then holds TREADY low, so a beat offered after
+the frame is never taken. The right stream leads the left one by 160 beats,
+and either stream runs ahead of that lead by at most three beats (the port
+flop and the skid buffer). The core checks TUSER and TLAST of each beat when
+it takes the beat from the skid buffer, and a wrong marker sets its ERRORS
+bit two clk cycles later. The frame goes on by count.
+
+m_axis_tvalid rises only in pass two. Once it is high, the beat (TDATA,
+TDEST, TLAST and TUSER) stays unchanged until it is taken. STATUS.DONE2 is
+set after the last beat of the frame has been taken. rst_n abandons a pass,
+and the beats that it had not yet sent are lost.
 
 3 Register port
 ===============
@@ -76,8 +101,31 @@ drops reg_req, and the block drops reg_ack. A new request may start only after
 reg_ack is low. Addresses are byte addresses of 32-bit registers, and bits 1:0
 are ignored.
 
-An access takes about four reg_clk and four clk cycles. It is executed in the
-core domain exactly once, except across a reset (specification, section 4.2).
+An access to a register is acknowledged about five reg_clk and four clk cycles
+after reg_req rises (about 150 ns at the nominal clocks), and a window access
+takes a few clk cycles more. It is executed in the core domain exactly once,
+except across a reset (block specification, section 4.2). reg_ack stays high
+until reg_req falls, and only reg_rst_n clears it earlier. reg_rdata is
+defined with the reg_ack of a read and holds its value until the next
+acknowledge.
+
+The outcome of an access across a reset is given below.
+
+============================== =================================================
+case                           outcome
+============================== =================================================
+rst_n before the acknowledge   The access is executed again after the release,
+                               and acknowledged then. A write may have taken
+                               effect once before the reset as well.
+rst_n after the acknowledge    The access is not executed again. reg_ack stays
+                               high until reg_req falls.
+reg_rst_n before the           The access is abandoned without an acknowledge.
+acknowledge                    If it had reached the core, it still ends there,
+                               so an abandoned write may or may not have taken
+                               effect. The core's registers keep their values.
+request right after a release  Held until both halves of the bridge are ready,
+                               then executed and acknowledged.
+============================== =================================================
 
 3.1 Register map
 ----------------
@@ -85,21 +133,33 @@ core domain exactly once, except across a reset (specification, section 4.2).
 The registers below are in the core domain. Reads of an unlisted address
 return 0 and writes to it are ignored.
 
-======== ========== ====== =====================================================
-address  name       access function
-======== ========== ====== =====================================================
-0x0000   ID         RO     0x5354_4D01
-0x0004   CTRL       WO     bit 0 PASS1, bit 1 PASS2: write 1 to start a pass
-0x0008   STATUS     RO     see below
-0x000C   ROWS       RW     bits 8:0, rows of a frame, a multiple of 4 from 4 to
-                           480 (reset 480); read while no pass runs
-0x0010   ERRORS     RW1C   see below
-0x0014   LANES      RO     L
-0x0020   STALLS0    RO     stall cycles of slice 0 in the current or last pass
-0x0024   STALLS1    RO     the same for slice 1
-0x0028   STALLS2    RO     the same for slice 2
-0x002C   STALLS3    RO     the same for slice 3
-======== ========== ====== =====================================================
+======== ========== ====== =========== =========================================
+address  name       access reset       function
+======== ========== ====== =========== =========================================
+0x0000   ID         RO     0x5354_4D01 block identity
+0x0004   CTRL       WO     0           bit 0 PASS1, bit 1 PASS2: write 1 to
+                                       start a pass; reads return 0
+0x0008   STATUS     RO     0           see below
+0x000C   ROWS       RW     480         bits 8:0, rows of a frame, a multiple
+                                       of 4 from 4 to 480
+0x0010   ERRORS     RW1C   0           see below
+0x0014   LANES      RO     3           L
+0x0020   STALLS0    RO     0           stall cycles of slice 0 since the last
+                                       accepted start
+0x0024   STALLS1    RO     0           the same for slice 1
+0x0028   STALLS2    RO     0           the same for slice 2
+0x002C   STALLS3    RO     0           the same for slice 3
+======== ========== ====== =========== =========================================
+
+Writes to RO registers are ignored, and unused bits read as 0. rst_n returns
+every register to its reset value, and reg_rst_n changes none of them.
+
+ROWS stores any value of bits 8:0 and reads it back as written. The value is
+checked only when a pass starts, and the start copies it into the pass, so a
+write while a pass runs takes effect at the next start. STALLS counts the
+cycles in which the slice had a pixel to match and its lanes were idle for
+want of a stack. An accepted start clears all four, and a read never sees a
+carry between the two 16-bit halves half done.
 
 STATUS holds these bits.
 
@@ -108,8 +168,9 @@ bit   name       meaning
 ===== ========== ================================================================
 0     BUSY1      pass one runs
 1     BUSY2      pass two runs
-2     DONE1      pass one has ended (cleared by a start)
-3     DONE2      pass two has ended (cleared by a start)
+2     DONE1      pass one has ended (both DONE bits are cleared by any accepted
+                 start)
+3     DONE2      pass two has ended, with its last output beat taken
 4     BIST       a memory BIST run is in progress
 ===== ========== ================================================================
 
@@ -125,8 +186,23 @@ bit   name       event
                  (the start is refused)
 ===== ========== ================================================================
 
-A start with an invalid ROWS is refused. A write of CTRL with both bits set
-starts nothing and sets ERRORS.START.
+ERRORS keeps a bit set when its event falls in the cycle of a clearing write.
+A write of 0 to a bit leaves it as it is. A write of CTRL is handled as
+follows.
+
+=============================================== ================================
+CTRL write                                      outcome
+=============================================== ================================
+0                                               nothing
+PASS1 or PASS2 alone, no pass or BIST runs,     the pass starts: BUSY of the
+ROWS valid                                      pass set, DONE1, DONE2 and
+                                                STALLS cleared
+PASS1 or PASS2 while a pass or BIST runs        refused, ERRORS.START; a running
+                                                pass goes on
+PASS1 or PASS2 with ROWS invalid                refused, ERRORS.ROWS
+both bits                                       nothing starts, ERRORS.START
+a refused start with ROWS invalid as well       both ERRORS bits
+=============================================== ================================
 
 3.2 Coarse-map window
 ---------------------
@@ -134,23 +210,36 @@ starts nothing and sets ERRORS.START.
 Addresses 0x8000 to 0xBFFF give software access to the coarse map. Address
 bits 13:12 select the bank, bits 11:3 the word (0 to 479) and bit 2 the half
 (0 for bits 31:0, 1 for bits 63:32). A write replaces only the addressed half.
-Words 480 to 511 read as 0 and ignore writes.
+Words 480 to 511 read as 0 and ignore writes. The window shares each bank with
+the slices' fetches and the coarse matcher's writes (section 5).
 
 4 TAP
 =====
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register, captured as
-0001.
+0001. Registers shift least significant bit first. An instruction takes
+effect in Update-IR, and Test-Logic-Reset, reached by trst_n or by five TCK
+cycles with TMS at 1, selects IDCODE and clears START. tdo changes on the
+falling edge of TCK and is 0 outside Shift-IR and Shift-DR, because the block
+has no output enable for it.
 
 ============ ====== ====== ======================================================
 instruction  code   bits   data register
 ============ ====== ====== ======================================================
 IDCODE       0001   32     0x1F57_D001, selected after reset
-MBIST_CTRL   0010   1      bit 0 START: a rising edge starts BIST of all 18
-                           macros
-MBIST_STATUS 0011   16     see below (read only)
-BYPASS       1111   1      bypass; every other code selects it too
+MBIST_CTRL   0010   1      bit 0 START: captures the current START, and
+                           Update-DR loads it; a rising edge starts BIST of all
+                           18 macros
+MBIST_STATUS 0011   16     see below (read only, Update-DR has no effect)
+BYPASS       1111   1      captures 0; every other code selects it too
 ============ ====== ====== ======================================================
+
+START crosses into clk through a two-stage synchronizer. A rising edge seen
+there starts a run if the core is idle, and is refused otherwise. For three
+clk cycles after rst_n the edge detector only loads the level, so a START
+that stayed at 1 across rst_n starts nothing. MBIST_STATUS crosses into tck
+through a two-stage synchronizer, and its bits change only when a run starts
+or ends.
 
 MBIST_STATUS holds these bits.
 
@@ -166,6 +255,11 @@ bits     name        meaning
 15:11    -           0
 ======== =========== ============================================================
 
+An accepted start clears DONE, REFUSED, PASS and FAIL and sets BUSY. A refused
+start sets REFUSED and changes nothing else, so DONE and PASS of the last run
+stay. rst_n clears every bit and stops a run in progress. trst_n clears none,
+and a run goes on across it.
+
 5 Shared resources
 ==================
 
@@ -175,20 +269,37 @@ follows.
 ================================== ===========================================
 case                               outcome
 ================================== ===========================================
-register-port access to a coarse-  Slice fetches and coarse-matcher writes
-map bank during a pass             take the bank first, and the register-port
-                                   access waits for a free cycle. It is
-                                   executed, and its order against the pass's
-                                   own accesses to the same word is free.
+register-port access to a coarse-  A bank serves slice fetches first, then
+map bank during a pass             coarse-matcher writes, then the window.
+                                   The window access waits for a free cycle
+                                   of its bank and is executed, and its order
+                                   against the pass's own accesses to the
+                                   same word is free.
 two slices on one bank             Cannot happen: slice k reads only bank k.
 coarse-matcher write against a     The write goes first and a read of the
-register-port read of one word     same word in a later cycle returns the new
-                                   data.
+window read of one word            same word in a later cycle returns the new
+                                   data. A window read during pass one
+                                   returns the old word or the new one, and
+                                   never the old one after the new one.
+coarse-matcher write against a     Each write takes effect when it reaches
+window write of one word           the bank, and the later one stands. A
+                                   window write replaces only its half.
+slice fetches against coarse-      Cannot happen: pass one and pass two never
+matcher writes                     run together.
+window access during a BIST run    Acknowledged, but the macros take no
+                                   access while BIST runs: a write is lost
+                                   and a read returns no defined data.
 BIST start against traffic         Refused while a pass runs or a pipeline
                                    holds data (MBIST_STATUS.REFUSED, no
                                    access to any macro).
+BIST start during a BIST run       Refused (MBIST_STATUS.REFUSED), and the
+                                   run goes on.
+BIST start in the clk cycle of an  The pass starts and the BIST start is
+accepted pass start                refused.
 pass start during BIST             Refused (ERRORS.START).
 CTRL write while a pass runs       Refused (ERRORS.START), the pass goes on.
+marker error in the cycle of a     The bit stays set.
+clearing write of ERRORS
 ================================== ===========================================
 
 6 Slice ports

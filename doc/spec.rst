@@ -374,19 +374,19 @@ free area of 2,264,572 um2 the 65,178 synthesized cells fill to 62.9% (run
 full-1), and the die is 5431.68 x 2715.84 um, an area of 14.75 mm2. The
 regions are listed below from south to north.
 
-========== =============== ===================================================
-region     y (um)          content
-========== =============== ===================================================
-slice row  11.3 to 1940.0  u_slice0 to u_slice3 in R0 at x = 10.08 + 1357.92 k,
-                           with 20.16 um between slices
+========== ================ ===================================================
+region     y (um)           content
+========== ================ ===================================================
+slice row  11.3 to 1940.0   u_slice0 to u_slice3 in R0 at x = 10.08 + 1357.92 k,
+                            with 20.16 um between slices
 band 2     1940.0 to 2126.3 distributor, coarse-map arbiter and wrappers,
-                           collector, registers, TAP, MBIST control
+                            collector, registers, TAP, MBIST control
 tier 2     2126.3 to 2321.3 u_cmap_bank0 to u_cmap_bank3, bank k centred over
-                           slice k
+                            slice k
 band 1     2321.3 to 2507.7 input registers, pyramid builder, coarse matcher
 tier 1     2507.7 to 2702.7 coarse rows, running sums and the stream pin
-                           corridor
-========== =============== ===================================================
+                            corridor
+========== ================ ===================================================
 
 The two bands share the height that the slice row and the tiers leave, and
 the top's synthesized cells fill them to 58.4% at the start.
@@ -549,13 +549,21 @@ Power is averaged between power_start_ns and power_end_ns only, to keep the
 coarse-map preload and the filling of the first row buffers out of it.
 
 The requirement counts every slice macro as accessed in every cycle, which the
-schedule does not reach. In a row of 640 cycles at L = 8 the fill buffer is
-written about 447 times (70%) and the active buffer is read about 352 times
-(55%), as derived in section 10.4. The power settings of the slice therefore
-add to each buffer the access energy of its idle cycles, taken from the
-Liberty of the macro, so that power and IR count every slice macro as accessed
-in every cycle. The measured duty of each macro in the power window is
-reported with the power figures.
+schedule does not reach. In a row of 1707 cycles at L = 3 the fill buffer is
+written 447 times (26%) and the active buffer is read 352 times (21%), as
+derived in section 10.4. The power settings of the slice therefore add to each
+buffer its write energy in every cycle (80.0 pJ from the typical Liberty of the
+macro, 10.24 mW at 128 MHz) on top of the activity of the workload run. Power
+and IR then count every slice macro as accessed in every cycle, and the
+accesses that the workload makes are counted twice.
+
+The run also prints the fill duty of each slice over the power window
+(fill_duty0 to fill_duty3), the share of its cycles in which the slice's fill
+buffer takes a stack. The window spans 30 output rows but only 29 input rows,
+because the frame ends one row before the last output row. The duty of
+slices 1 to 3 is therefore at most about 29/30 of 447/1707, or 0.253, and
+that of slice 0, which holds 320 words a row, about 0.181. The workload run of
+the top's sign-off (run full-3d) measured 0.175, 0.247, 0.250 and 0.253.
 
 The power of the slice is taken from u_slice1, whose window is full. u_slice0
 is the lightest copy, because it has no right pixels left of column 0.
@@ -564,27 +572,28 @@ is the lightest copy, because it has no right pixels left of column 0.
 ====================
 
 The figures of this section are derived from the macro outlines of the PDK,
-the first-cut floorplan and the schedule. None of them is a measurement.
+the first-cut floorplan and the schedule. A figure that was measured names
+the run that measured it.
 
 10.1 Areas
 ----------
 
 The areas of the macros, the die and the slice are listed below.
 
-========================== ================ ==========
-item                       size (um)        area (mm2)
-========================== ================ ==========
-macro 512x64               784.48 x 191.34  0.150
-macro 256x32               416.64 x 118.78  0.049
-14 macros 512x64                            2.101
-4 macros 256x32                             0.198
-all 18 macros                               2.299
+========================== ================= ==========
+item                       size (um)         area (mm2)
+========================== ================= ==========
+macro 512x64               784.48 x 191.34   0.150
+macro 256x32               416.64 x 118.78   0.049
+14 macros 512x64                             2.101
+4 macros 256x32                              0.198
+all 18 macros                                2.299
 die                        5431.68 x 2715.84 14.752
 slice                      1337.76 x 1928.64 2.580
-free area of the slice     core less both   2.265
+free area of the slice     core less both    2.265
                            buffers, halos
 slice cells at 62.9%                         1.425
-========================== ================ ==========
+========================== ================= ==========
 
 The first cut of the plan (a 3520 x 1760 um die with 860 x 1080 um slices)
 left 0.40 mm2 for the cells of a slice. The synthesized slice at L = 3 holds
@@ -654,10 +663,16 @@ The combined solve of both levels (section 8.5) is held to 1.6%.
 10.4 Schedule
 -------------
 
-A slice row of pass two takes 160 x 32 / L cycles when the window holds every
-stack that it needs. At L = 8 that is 640 cycles, and the throughput goal of
-section 3.4 allows 1.02 x 640 = 652.8 cycles, a margin of 12.8 cycles per row.
-The use of a row buffer in one row at L = 8 is listed below.
+A slice row of pass two takes ceil(160 x 32 / L) cycles when the window holds
+every stack that it needs, because a row starts in a cycle of its own. At
+L = 3 that is ceil(1706.7) = 1707 cycles, and the ratio of section 3.4 is
+1707 x 3 / 5120 = 1.0002. The goal of 1.02 allows 1.02 x 5120 / 3 = 1740.8
+cycles, a margin of 33.8 cycles per row. The workload run of the testbench
+measures 1707 cycles a row, a ratio of 1.0002 and no stall cycle in any
+slice (sign-off bench of the top, run full-3d), and the tilted map also runs
+at 1707 cycles a row.
+
+The use of a row buffer in one row at L = 3 is listed below.
 
 ================================================ ======= ==========
 use                                              count   out of
@@ -665,12 +680,17 @@ use                                              count   out of
 left stacks held                                 160
 right stacks held (160 k - 127 to 160 k + 159)   287
 words held                                       447     512 words
-writes while filling                             447     640 cycles
+writes while filling                             447     1707 cycles
 reads of left stacks                             160
 reads of right stacks on a flat map              160
 reads for the first pixel of the next row        32
-reads while active                               352     640 cycles
+reads while active                               352     1707 cycles
 ================================================ ======= ==========
+
+A pixel takes 32 / 3 = 10.7 cycles of the lanes and needs at most two reads
+on a flat map, its left stack and one new right stack, so a buffer is read
+in about a fifth of the cycles and has read slots to spare for the steps of
+a tilted map.
 
 A buffer of u_slice0 holds only 320 words, because the slice has no right
 columns below 0.
@@ -694,3 +714,34 @@ Pass one matches a coarse row in 160 x 32 / 4 = 1280 cycles on its four
 coarse lanes. A coarse row is built from four input rows, which arrive in
 2560 cycles at one pixel per cycle, and the coarse matcher is therefore busy
 half of the time.
+
+10.5 Planned size
+-----------------
+
+L is chosen from 3 to 8. The plan sized the block at L = 8 for about 124,000
+cells placed over all levels, with 48,000 synthesized cells for the slice and
+56,000 for the top. The two trial syntheses of the slice gave 96,993 cells at
+L = 8 and 65,180 at L = 3 (runs trial-l8 and place-l3), so a lane costs about
+6,400 cells and about 46,000 cells of the slice do not depend on L. The
+largest of these is the window, which holds two sets of 40 stacks with their
+normalizers so that row starts and slopes cost no stall. No L from 3 to 8
+brings the slice near 48,000 cells. The design is therefore built at L = 3,
+the smallest lane count, which still meets the throughput goal (section
+10.4), and the planned size is what L = 3 synthesizes:
+
+======================================= ========= ========= ===============
+item                                    first     planned   run
+                                        plan      (L = 3)
+======================================= ========= ========= ===============
+slice, synthesized cells                48,000    65,190    full-2
+top, synthesized cells                  56,000    63,507    full-3d
+all levels, synthesized cells           248,000   324,267   four slices
+                                                            and the top
+all levels, placed cells                124,000   about     place-l3
+                                                  370,000
+======================================= ========= ========= ===============
+
+Sign-off holds the synthesized cells of each level to 1.5 times the plan's
+figure, which its limits keep (72,000 for the slice and 84,000 for the top),
+and both levels pass it (runs full-2 and full-3d). The placed count stays
+about three times the plan's, and this is open.
