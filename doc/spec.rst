@@ -354,8 +354,11 @@ Read data is compared two cycles after its access, each macro's word in a
 registered stage beside that macro, and fail takes the OR of the stages one
 cycle later: a mismatch of the last read sets fail one cycle before done
 rises, so fail is final whenever done is high.
-All engines start in the same cycle, so a run over the 512-word groups ends
-5126 clk cycles (40.05 us) after the start.
+The engines of the top start in the same cycle. Each slice's engine starts
+one cycle later, behind the slice's input register, and its done reaches the
+top one cycle later again, behind the slice's output register, so a slice's
+done rises exactly two cycles after that of the coarse map. A run over the
+512-word groups ends 5126 clk cycles (40.05 us) after the start.
 
 The row buffers and the coarse map hold no valid data after a BIST run.
 

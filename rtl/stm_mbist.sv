@@ -191,4 +191,55 @@ module stm_mbist #(
     (!bist_en && $past(bist_en)) |-> !$past(bist_men) && !$past(bist_men, 2)
   ) else $error("bist_en fell less than two cycles after an access");
 
+  // Cycle of the run that the engine state stands for, from the first cycle
+  // after the start: two lead cycles, the accesses in March order and four
+  // tail cycles, the last two after bist_en has fallen.
+  localparam int WORDS      = 2 ** ADDR_BITS;
+  localparam int ACCESSES   = 10 * WORDS;
+  localparam int RUN_CYCLES = ACCESSES + 6;
+
+  function automatic int run_position(phase_t phase, logic [1:0] timer, logic [2:0] element,
+                                      logic [ADDR_BITS-1:0] address, logic second);
+    int sweep;
+    int access;
+    sweep = is_down(element) ? int'(LAST_ADDRESS - address) : int'(address);
+    if (element == 3'd0) begin
+      access = sweep;
+    end else if (element == 3'd5) begin
+      access = 9 * WORDS + sweep;
+    end else begin
+      access = (2 * int'(element) - 1) * WORDS + 2 * sweep + int'(second);
+    end
+    case (phase)
+      LEAD:    return int'(timer);
+      MARCH:   return 2 + access;
+      TAIL:    return 2 + ACCESSES + int'(timer);
+      default: return -1;
+    endcase
+  endfunction
+
+  let position = run_position(phase_q, timer_q, element_q, address_q, second_q);
+
+  a_run_start : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    (start && !busy) |=> busy && position == 0
+  ) else $error("BIST start not taken at the first run cycle");
+
+  a_run_step : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    (busy && $past(busy)) |-> position == $past(position) + 1
+  ) else $error("BIST run skipped or repeated a cycle");
+
+  a_run_length : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    $fell(busy) |-> $rose(done) && $past(position) == RUN_CYCLES - 1
+  ) else $error("BIST done not %0d cycles after the start", RUN_CYCLES);
+
+  a_run_outputs : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    busy |-> !done
+             && bist_en == (position < ACCESSES + 4)
+             && bist_men == (position >= 2 && position < ACCESSES + 2)
+  ) else $error("BIST enables or done out of step with the run");
+
 endmodule

@@ -573,4 +573,13 @@ module stm_regs (
     $rose(acknowledge_level) |-> request_seen
   ) else $error("register acknowledge raised without a request");
 
+  // The slices' engines run over 512 words like the coarse map's, behind the
+  // slice's start and done registers, so their done rises two cycles later
+  for (genvar k = 0; k < 4; k++) begin : g_slice_bist
+    a_slice_bist_end : assert property (
+      @(posedge clk) disable iff (!rst_n)
+      (bist_done[k] && !$past(bist_done[k])) == ($past(bist_done[6], 2) && !$past(bist_done[6], 3))
+    ) else $error("slice %0d BIST done not two cycles after the coarse map's", k);
+  end
+
 endmodule

@@ -1176,4 +1176,19 @@ module stm_window #(
     cursor_step |-> store_ready[active_row[2]]
   ) else $error("band cursor runs ahead of the coarse map");
 
+  // A lane reads its right stack from the window in the cycle after the
+  // pick. After a row switch the range is already the new row's while the
+  // old row's last lanes read, so those are held to the range before it.
+  let read_column(j) = slot_top[pick_second[j] ? pick_slot_following : pick_slot_current]
+                       - signed'(10'(pick_index[j]));
+
+  for (genvar j = 0; j < L; j++) begin : g_read_check
+    a_column_held : assert property (
+      @(posedge clk) disable iff (!rst_n)
+      (pick_valid[j] && pick_column_ok[j])
+        |-> read_column(j) >= (switch_data ? $past(window_low) : window_low)
+         && read_column(j) <= (switch_data ? $past(window_high) : window_high)
+    ) else $error("lane %0d reads a column that has left the window", j);
+  end
+
 endmodule
