@@ -17,21 +17,23 @@ proc layout_faults {} {
     [sta::max_fanout_violation_count]
 }
 
-# A round counts as better when it meets hold where the best did not, or
-# leaves fewer slew, load and fanout faults, or as many with more setup
-# slack.
+# A round counts as better when it leaves fewer slew, load and fanout
+# faults, or as many and less slack missed in setup and hold together, or
+# as many and as little missed with more setup slack. A round that mends
+# setup and limits is kept though its hold repair is left a few ps short,
+# since the next round repairs hold again.
 proc round_better {faults best} {
   lassign $faults setup hold slews loads fanouts
   lassign $best best_setup best_hold best_slews best_loads best_fanouts
-  set met [expr {$hold >= 0}]
-  set best_met [expr {$best_hold >= 0}]
-  if {$met != $best_met} {
-    return $met
-  }
   set limits [expr {$slews + $loads + $fanouts}]
   set best_limits [expr {$best_slews + $best_loads + $best_fanouts}]
   if {$limits != $best_limits} {
     return [expr {$limits < $best_limits}]
+  }
+  set missed [expr {max(0.0, -$setup) + max(0.0, -$hold)}]
+  set best_missed [expr {max(0.0, -$best_setup) + max(0.0, -$best_hold)}]
+  if {abs($missed - $best_missed) > 1e-4} {
+    return [expr {$missed < $best_missed}]
   }
   expr {$setup > $best_setup}
 }
@@ -166,7 +168,10 @@ while {($clock_fixes > 0 || [needs_repair $faults]) && $rounds < $eco_rounds} {
   global_route -end_incremental
 
   set_routing_layers -signal [join $signal_layers -]
-  route_until_clean $level_dir/reports/eco_drc_$rounds.rpt
+  if {[route_until_clean $level_dir/reports/eco_drc_$rounds.rpt] > 0} {
+    puts "eco round $rounds left router markers; round $best_round is kept"
+    break
+  }
   filler_placement $fill_cells
   connect_supplies
   extract_for_timing $level_dir/reports/9_eco.spef

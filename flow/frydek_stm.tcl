@@ -33,6 +33,7 @@ set bank_names    {u_cmap_bank0 u_cmap_bank1 u_cmap_bank2 u_cmap_bank3}
 set tier1_west    {u_pyr_sum_left u_coarse_row_left_hi u_coarse_row_left_lo}
 set tier1_east    {u_pyr_sum_right u_coarse_row_right_lo u_coarse_row_right_hi}
 set tier1_gap     20.16
+set bank_pin_keepout 40.0
 
 # Stream ports, clk and rst_n leave north through the corridor between the
 # pyramid sums. The register port, the TAP and scan leave west between the
@@ -74,8 +75,11 @@ set scan_row   37.8
 set scan_end_exclude {*.stage1* *.stage2* u_regs.*_level* u_regs.bist_status* u_regs.access_rdata* slice_rst_q*}
 
 # ---------------------------------------------------------------- placement
+# Below 0.5 the bands' wires grow faster than the crowding falls. At 0.6
+# global routing overflowed in band 2 where the coarse matcher's logic met
+# the banks' pins.
 set signal_layers   {Metal2 Metal5}
-set place_density   0.60
+set place_density   0.50
 
 # ---------------------------------------------------------------- clock tree
 # The SRAMs' clock pins lead the mean flop arrival by this much, taken from

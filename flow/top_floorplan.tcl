@@ -121,6 +121,14 @@ foreach bank $banks {
 }
 soft_blockage $gap_x1 $tier2_bottom $core_x2 $tier2_top
 
+# Each bank's pins face band 2, and the wires that reach them crowd its
+# top rows, so that cells there keep to 30% of the area.
+foreach bank $banks {
+  set box [$bank getBBox]
+  create_blockage -region [list [ord::dbu_to_microns [$box xMin]] [expr {$tier2_bottom - $bank_pin_keepout}] \
+    [ord::dbu_to_microns [$box xMax]] $tier2_bottom] -max_density 30
+}
+
 # ---------------------------------------------------------------- pins
 place_level_pins
 
