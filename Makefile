@@ -65,42 +65,54 @@ clean:
 
 # ---------------------------------------------------------------- combined IR drop
 # One resistive solve of both levels' supply wiring, the slices' Metal5
-# included, with the chip's ten via arrays as the only sources. The powers
-# are the virus powers of each level (W) from the sign-off power check; the
-# solve scales them by 1.25 and holds each rail to 24 mV.
-IR_OUT        ?= $(FLOW_OUT)/ir
-# Virus powers from sign-off's power check at the typical corner: the
-# top's own cells (run full-3) and one slice with its row buffers at one
-# access every cycle (run full-2)
-IR_TOP_POWER_W   ?= 0.0310
-IR_TOP_MACRO_W   ?= 0.0000
-IR_SLICE_POWER_W ?= 0.0831
-IR_SLICE_MACRO_W ?= 0.0214
-IR_KIT        := $(PDK_ROOT)/ihp-sg13g2/libs.ref
-IR_INPUTS      = IR_TECH_LEF=$(IR_KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef \
-                 IR_CELL_LEFS="$(IR_KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
-                   $(IR_KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
-                   $(IR_KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef" \
-                 IR_SLICE_LEF=$(SLICE_OUT)/final/stm_slice.lef \
-                 IR_SLICE_DEF=$(SLICE_OUT)/final/stm_slice.def \
-                 IR_TOP_POWER_W=$(IR_TOP_POWER_W) IR_TOP_MACRO_W=$(IR_TOP_MACRO_W) \
-                 IR_SLICE_POWER_W=$(IR_SLICE_POWER_W) IR_SLICE_MACRO_W=$(IR_SLICE_MACRO_W)
-IR_RUN         = openroad -python -no_splash scripts/combined_ir.py
+# included, with the chip's ten via arrays as the only sources. Each level
+# draws the virus power of its own sign-off power check, read from the
+# report of the run that judged these layouts. The solve scales it by 1.25,
+# holds each rail to 24 mV and writes a map of each rail and the tables of
+# drops into IR_OUT.
+IR_OUT          ?= $(FLOW_OUT)/ir
+# A trial layout without a sign-off run of its own sets IR_ESTIMATE=1 and
+# names the reports of the run whose power it borrows.
+IR_ESTIMATE     ?= 0
+IR_TOP_REPORT   ?= $(FLOW_OUT)/signoff/frydek_stm/report.json
+IR_SLICE_REPORT ?= $(FLOW_OUT)/signoff/stm_slice/report.json
+IR_KIT          := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+IR_INPUTS        = IR_TECH_LEF=$(IR_KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef \
+                   IR_CELL_LEFS="$(IR_KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+                     $(IR_KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+                     $(IR_KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef" \
+                   IR_SLICE_LEF=$(SLICE_OUT)/final/stm_slice.lef \
+                   IR_SLICE_DEF=$(SLICE_OUT)/final/stm_slice.def \
+                   IR_SLICE_REPORT=$(IR_SLICE_REPORT) IR_ESTIMATE=$(IR_ESTIMATE)
+IR_RUN           = openroad -python -no_splash scripts/combined_ir.py
 
 .PHONY: combined-ir combined-ir-fault
 
 combined-ir:
 	mkdir -p $(IR_OUT)
-	$(IR_INPUTS) IR_TOP_DEF=$(TOP_OUT)/final/frydek_stm.def IR_OUT=$(IR_OUT) \
-	  $(IR_RUN) > $(IR_OUT)/combined_ir.log 2>&1; status=$$?; \
+	$(IR_INPUTS) IR_TOP_DEF=$(TOP_OUT)/final/frydek_stm.def IR_TOP_REPORT=$(IR_TOP_REPORT) \
+	  IR_OUT=$(IR_OUT) $(IR_RUN) > $(IR_OUT)/combined_ir.log 2>&1; status=$$?; \
 	  grep -A40 '^combined IR drop' $(IR_OUT)/combined_ir.log; grep 'combined_ir: FAIL' $(IR_OUT)/combined_ir.log; \
 	  exit $$status
 
 # The solve must refuse a top whose VDD landing plates are missing, which
-# leaves the VDD arrays over straps of VSS.
+# leaves the VDD arrays over straps of VSS, a top report whose power check
+# has lost its total, and a report whose instances are not the DEF's.
 combined-ir-fault:
-	mkdir -p $(IR_OUT)/fault
+	mkdir -p $(IR_OUT)/fault $(IR_OUT)/fault_power $(IR_OUT)/fault_layout/power
 	python3 tests/cases/remove_plates.py $(TOP_OUT)/final/frydek_stm.def $(IR_OUT)/fault/frydek_stm.def
-	! $(IR_INPUTS) IR_TOP_DEF=$(IR_OUT)/fault/frydek_stm.def IR_OUT=$(IR_OUT)/fault \
-	  $(IR_RUN) > $(IR_OUT)/fault/combined_ir.log 2>&1
-	grep 'combined_ir: FAIL' $(IR_OUT)/fault/combined_ir.log
+	! $(IR_INPUTS) IR_TOP_DEF=$(IR_OUT)/fault/frydek_stm.def IR_TOP_REPORT=$(IR_TOP_REPORT) \
+	  IR_OUT=$(IR_OUT)/fault $(IR_RUN) > $(IR_OUT)/fault/combined_ir.log 2>&1
+	grep 'combined_ir: FAIL tap' $(IR_OUT)/fault/combined_ir.log
+	python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); \
+	  del report["checks"]["power"]["figures"]["power_mw"]; json.dump(report, open(sys.argv[2], "w"))' \
+	  $(IR_TOP_REPORT) $(IR_OUT)/fault_power/report.json
+	! $(IR_INPUTS) IR_TOP_DEF=$(TOP_OUT)/final/frydek_stm.def IR_TOP_REPORT=$(IR_OUT)/fault_power/report.json \
+	  IR_OUT=$(IR_OUT)/fault_power $(IR_RUN) > $(IR_OUT)/fault_power/combined_ir.log 2>&1
+	grep 'combined_ir: FAIL .*power_mw' $(IR_OUT)/fault_power/combined_ir.log
+	cp $(IR_TOP_REPORT) $(IR_OUT)/fault_layout/report.json
+	sed 2d $(dir $(IR_TOP_REPORT))power/instances.tsv > $(IR_OUT)/fault_layout/power/instances.tsv
+	! $(IR_INPUTS) IR_ESTIMATE=0 IR_TOP_DEF=$(TOP_OUT)/final/frydek_stm.def \
+	  IR_TOP_REPORT=$(IR_OUT)/fault_layout/report.json IR_OUT=$(IR_OUT)/fault_layout \
+	  $(IR_RUN) > $(IR_OUT)/fault_layout/combined_ir.log 2>&1
+	grep 'combined_ir: FAIL .*instances.tsv lists' $(IR_OUT)/fault_layout/combined_ir.log

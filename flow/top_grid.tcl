@@ -41,6 +41,12 @@ pdngen
 # west to the nearby straps of its net, short of the midpoint to the next
 # array. The other net's straps are cut around the plate and stay joined
 # through the Metal5 straps that each end crosses.
+#
+# No bus runs along the tap line. A TopMetal1 bus of one net cuts every
+# strap of the other, whose current must then cross it on the slices'
+# Metal4. With a VSS bus south of the arrays, all VDD current for the
+# southern two thirds of the slices took that way, and VDD dropped twice
+# as far as VSS.
 set block  [ord::get_db_block]
 set top1   [[ord::get_db_tech] findLayer TopMetal1]
 set dbu    [ord::microns_to_dbu 1.0]
@@ -128,75 +134,6 @@ for {set k 0} {$k < $tap_count} {incr k} {
   lappend plates [list [$own getName] $centre_x $x1 $x2]
   puts [format "tap %d %s plate %.2f to %.2f, %d straps of %s cut" \
     $k [$own getName] $x1 $x2 $cuts [$other getName]]
-}
-
-# ---------------------------------------------------------------- tap buses
-# Each net gets a TopMetal1 bus along the tap line, VDD north of the arrays
-# and VSS south of them, which joins every strap of its net to the arrays.
-# Without the buses most straps over a slice were fed sideways through the
-# slice's Metal5, and the combined IR solve read twice its limit. The other
-# net's straps are cut around each bus as around a plate.
-set bus_height [expr {$tap_height + 2 * $plate_margin}]
-set bus_gap    [expr {$tap_height / 2.0 + $plate_margin + $plate_spacing}]
-
-foreach {net_name other_name side} {VDD VSS 1 VSS VDD -1} {
-  set own   [$block findNet $net_name]
-  set other [$block findNet $other_name]
-  if {$side > 0} {
-    set y1 [expr {$centre_y + $bus_gap}]
-    set y2 [expr {$y1 + $bus_height}]
-  } else {
-    set y2 [expr {$centre_y - $bus_gap}]
-    set y1 [expr {$y2 - $bus_height}]
-  }
-
-  set bus_x1 ""
-  set bus_x2 ""
-  foreach strap [net_straps $own $top1] {
-    if {$bus_x1 eq "" || [$strap xMin] < $bus_x1} {
-      set bus_x1 [$strap xMin]
-    }
-    if {$bus_x2 eq "" || [$strap xMax] > $bus_x2} {
-      set bus_x2 [$strap xMax]
-    }
-  }
-
-  set cut_y1 [ord::microns_to_dbu [expr {$y1 - $plate_spacing}]]
-  set cut_y2 [ord::microns_to_dbu [expr {$y2 + $plate_spacing}]]
-  set cuts 0
-  foreach swire [$other getSWires] {
-    foreach box [$swire getWires] {
-      if {[$box yMax] <= $cut_y1 || [$box yMin] >= $cut_y2} continue
-      if {[$box isVia]} {
-        if {[via_top_layer $box] eq $top1} {
-          odb::dbSBox_destroy $box
-        }
-      } elseif {[$box getTechLayer] eq $top1} {
-        cut_box $swire $box $cut_y1 $cut_y2
-        incr cuts
-      }
-    }
-  }
-
-  set wire [lindex [$own getSWires] 0]
-  odb::dbSBox_create $wire $top1 $bus_x1 [ord::microns_to_dbu $y1] $bus_x2 \
-    [ord::microns_to_dbu $y2] STRIPE
-
-  # Each plate of the net reaches across the spacing to its bus
-  foreach plate $plates {
-    lassign $plate plate_net centre_x x1 x2
-    if {$plate_net ne $net_name} continue
-    if {$side > 0} {
-      set join_y1 [expr {$centre_y + $tap_height / 2.0 + $plate_margin}]
-      set join_y2 $y1
-    } else {
-      set join_y1 $y2
-      set join_y2 [expr {$centre_y - $tap_height / 2.0 - $plate_margin}]
-    }
-    odb::dbSBox_create $wire $top1 [ord::microns_to_dbu $x1] [ord::microns_to_dbu $join_y1] \
-      [ord::microns_to_dbu $x2] [ord::microns_to_dbu $join_y2] STRIPE
-  }
-  puts [format "%s bus %.2f to %.2f um, %d straps of %s cut" $net_name $y1 $y2 $cuts $other_name]
 }
 
 # ---------------------------------------------------------------- block pins

@@ -5,20 +5,22 @@
 # Run with OpenROAD's Python: openroad -python -no_splash -exit combined_ir.py
 # Settings come from the environment (see the Makefile target combined-ir).
 
+import csv
+import json
 import math
 import os
 import sys
-import zlib
-import struct
 
 import numpy
 import odb
+
+import ir_map
 
 
 def setting(name, default=None):
     value = os.environ.get(name, default)
     if value is None:
-        sys.exit(f"combined_ir: {name} is not set")
+        fail(f"{name} is not set")
     return value
 
 
@@ -29,30 +31,92 @@ def fail(message):
 
 
 # ---------------------------------------------------------------- settings
-tech_lef   = setting("IR_TECH_LEF")
-cell_lefs  = setting("IR_CELL_LEFS").split()
-slice_lef  = setting("IR_SLICE_LEF")
-top_def    = setting("IR_TOP_DEF")
-slice_def  = setting("IR_SLICE_DEF")
-out_dir    = setting("IR_OUT")
-scale      = float(setting("IR_SCALE", "1.25"))
-supply_v   = float(setting("IR_SUPPLY_V", "1.2"))
-limit_mv   = float(setting("IR_LIMIT_MV", "24.0"))
-top_w      = float(setting("IR_TOP_POWER_W"))
-top_mac_w  = float(setting("IR_TOP_MACRO_W"))
-slice_w    = float(setting("IR_SLICE_POWER_W"))
-slice_mac_w = float(setting("IR_SLICE_MACRO_W"))
-tap_count  = int(setting("IR_TAP_COUNT", "10"))
-tap_w_um   = float(setting("IR_TAP_WIDTH_UM", "60"))
-tap_h_um   = float(setting("IR_TAP_HEIGHT_UM", "30"))
-bucket_um  = float(setting("IR_LOAD_STEP_UM", "10"))
+tech_lef     = setting("IR_TECH_LEF")
+cell_lefs    = setting("IR_CELL_LEFS").split()
+slice_lef    = setting("IR_SLICE_LEF")
+top_def      = setting("IR_TOP_DEF")
+slice_def    = setting("IR_SLICE_DEF")
+top_report   = setting("IR_TOP_REPORT")
+slice_report = setting("IR_SLICE_REPORT")
+out_dir      = setting("IR_OUT")
+scale        = float(setting("IR_SCALE", "1.25"))
+supply_v     = float(setting("IR_SUPPLY_V", "1.2"))
+limit_mv     = float(setting("IR_LIMIT_MV", "24.0"))
+tap_count    = int(setting("IR_TAP_COUNT", "10"))
+tap_w_um     = float(setting("IR_TAP_WIDTH_UM", "60"))
+tap_h_um     = float(setting("IR_TAP_HEIGHT_UM", "30"))
+bucket_um    = float(setting("IR_LOAD_STEP_UM", "10"))
+tile_um      = float(setting("IR_MAP_TILE_UM", "20"))
+estimate     = setting("IR_ESTIMATE", "0") == "1"
 
-for path in [tech_lef, slice_lef, top_def, slice_def] + cell_lefs:
+for path in [tech_lef, slice_lef, top_def, slice_def, top_report, slice_report] + cell_lefs:
     if not os.path.isfile(path):
         fail(f"missing input {path}")
 
 os.makedirs(out_dir, exist_ok=True)
 nets = {"VDD": "POWER", "VSS": "GROUND"}
+
+
+# ---------------------------------------------------------------- powers
+# Each level draws the virus power of its own sign-off power check, total
+# and SRAM share (checks.power.figures in report.json, in mW). A figure from
+# a power check that did not pass is refused.
+def report_power(path):
+    try:
+        with open(path) as source:
+            report = json.load(source)
+    except (OSError, ValueError) as error:
+        fail(f"cannot read the sign-off report {path}: {error}")
+    check = report.get("checks", {}).get("power") if isinstance(report, dict) else None
+    if not isinstance(check, dict):
+        fail(f"{path} has no power check")
+    if check.get("status") != "pass":
+        fail(f"{path}: the power check is {check.get('status')!r}, not a pass")
+    figures = []
+    for name in ("power_mw", "macro_power_mw"):
+        try:
+            value = check["figures"][name]["value"]
+        except (KeyError, TypeError):
+            fail(f"{path} has no checks.power.figures.{name}.value")
+        if isinstance(value, bool) or not isinstance(value, (int, float)) \
+                or not math.isfinite(value) or value < 0:
+            fail(f"{path}: checks.power.figures.{name}.value is {value!r}, not a power in mW")
+        figures.append(value * 1e-3)
+    total, macro = figures
+    if total <= 0 or macro > total:
+        fail(f"{path}: power {total * 1e3} mW with {macro * 1e3} mW in macros")
+    return report.get("top"), total, macro
+
+
+top_design, top_w, top_mac_w = report_power(top_report)
+slice_design, slice_w, slice_mac_w = report_power(slice_report)
+
+
+# The report's power/instances.tsv must list exactly the instances of the
+# DEF, so that the power is that of the layout being solved. A trial layout
+# that has no sign-off run of its own can borrow another's power with
+# IR_ESTIMATE=1, and its figures are then marked as estimates.
+notes = []
+
+
+def check_instances(report_path, block):
+    table = os.path.join(os.path.dirname(report_path), "power", "instances.tsv")
+    if not os.path.isfile(table):
+        fail(f"missing {table}")
+    with open(table) as source:
+        names = [line.split("\t", 1)[0] for line in source if line.strip()]
+    if not names or names[0] != "instance":
+        fail(f"{table} has no instance column")
+    listed = {name.replace("\\", "") for name in names[1:]}
+    placed = {inst.getName().replace("\\", "") for inst in block.getInsts()}
+    if listed != placed:
+        example = sorted(listed ^ placed)[:3]
+        message = (f"{table} lists {len(listed)} instances and {block.getName()} has {len(placed)}, "
+                   f"{len(listed - placed)} only in the report and {len(placed - listed)} only in the DEF "
+                   f"(for example {example})")
+        if not estimate:
+            fail(message)
+        notes.append(f"estimate: {message}")
 
 
 # ---------------------------------------------------------------- databases
@@ -73,6 +137,11 @@ tech = top_db.getTech()
 dbu = top_block.getDbUnitsPerMicron()
 if slice_block.getDbUnitsPerMicron() != dbu:
     fail("the two DEFs use different database units")
+for report_path, design, block in ((top_report, top_design, top_block),
+                                   (slice_report, slice_design, slice_block)):
+    if design != block.getName():
+        fail(f"{report_path} is the report of {design!r}, and the DEF holds {block.getName()}")
+    check_instances(report_path, block)
 
 sheet = {}
 cut_r = {}
@@ -503,27 +572,37 @@ drop_mv = drop * 1e3
 node_drop = drop_mv[root]
 xy = numpy.array(node_xy, dtype=float) / dbu
 net_of = numpy.array([1 if net == "VSS" else 0 for net in node_net])
+rails = (("VDD", 0), ("VSS", 1))
 
-# ---------------------------------------------------------------- report
-lines = []
-lines.append(f"combined IR drop at {scale} times the virus power, {supply_v} V supply")
-lines.append(f"power (W): top {top_w} (macros {top_mac_w}), each slice {slice_w} (macros {slice_mac_w})")
-lines.append(f"network: {node_count} nodes, {len(h2)} resistors, {len(sources)} tap nodes, {iteration} iterations")
-for owner, cells, macros in counts:
-    lines.append(f"  {owner:10s} {cells:7d} cells {macros:3d} macros")
+
+# ---------------------------------------------------------------- regions
+def box_um(box):
+    return (box.xMin() / dbu, box.yMin() / dbu, box.xMax() / dbu, box.yMax() / dbu)
+
+
+slice_boxes = [(inst.getName(), box_um(inst.getBBox())) for inst in slices]
+regions = []
+in_slice = numpy.zeros(node_count, dtype=bool)
+for name, (x1, y1, x2, y2) in slice_boxes:
+    inside = (xy[:, 0] >= x1) & (xy[:, 0] <= x2) & (xy[:, 1] >= y1) & (xy[:, 1] <= y2)
+    in_slice |= inside
+    regions.append((name, inside))
+regions = [("chip", numpy.ones(node_count, dtype=bool)), ("top", ~in_slice)] + regions
+
 worst = {}
-for rail, code in (("VDD", 0), ("VSS", 1)):
-    mask = (net_of == code) & fed[root]
-    at = numpy.argmax(numpy.where(mask, node_drop, -1.0))
-    worst[rail] = node_drop[at]
-    lines.append(f"{rail} worst {node_drop[at]:.2f} mV at ({xy[at, 0]:.1f}, {xy[at, 1]:.1f}) um")
-    for inst in slices:
-        box = inst.getBBox()
-        inside = mask & (xy[:, 0] * dbu >= box.xMin()) & (xy[:, 0] * dbu <= box.xMax()) \
-                      & (xy[:, 1] * dbu >= box.yMin()) & (xy[:, 1] * dbu <= box.yMax())
-        if inside.any():
-            lines.append(f"  {rail} in {inst.getName():10s} {node_drop[inside].max():.2f} mV")
-# Current that each tap delivers, from the conductances into its nodes
+worst_rows = []
+for rail, code in rails:
+    rail_mask = (net_of == code) & fed[root]
+    for region, inside in regions:
+        mask = rail_mask & inside
+        if not mask.any():
+            continue
+        at = numpy.argmax(numpy.where(mask, node_drop, -1.0))
+        worst_rows.append((rail, region, node_drop[at], xy[at, 0], xy[at, 1]))
+        if region == "chip":
+            worst[rail] = (node_drop[at], xy[at, 0], xy[at, 1])
+
+# Current that each array delivers, from the conductances into its nodes
 source_tap = {}
 for node, k in sources.items():
     source_tap[root[node]] = k
@@ -532,47 +611,86 @@ for a, b, g in zip(head.tolist(), tail.tolist(), conductance.tolist()):
     for end, other in ((a, b), (b, a)):
         if fixed[end] and not fixed[other] and end in source_tap:
             tap_current[source_tap[end]] += g * drop[other]
+arrays = []
 for k in range(tap_count):
-    lines.append(f"  tap {k} ({'VDD' if k % 2 == 0 else 'VSS'}) delivers {tap_current[k] * 1e3:.1f} mA")
-verdict = all(value <= limit_mv for value in worst.values())
-lines.append(f"limit {limit_mv:.1f} mV per rail: {'PASS' if verdict else 'FAIL'}")
+    cx = (die.xMin() + (k + 0.5) * die_w / tap_count) / dbu
+    cy = (die.yMin() + die_h / 2) / dbu
+    arrays.append((k, "VDD" if k % 2 == 0 else "VSS", cx, cy, tap_current[k]))
+
+# ---------------------------------------------------------------- report
+verdict = all(value[0] <= limit_mv for value in worst.values())
+lines = []
+lines.append(f"combined IR drop at {scale} times the virus power, {supply_v} V supply")
+lines.append(f"power from sign-off (mW): top {top_w * 1e3:.2f} (SRAM {top_mac_w * 1e3:.3f}), "
+             f"each slice {slice_w * 1e3:.2f} (SRAM {slice_mac_w * 1e3:.2f})")
+lines.append(f"  top   {top_report}")
+lines.append(f"  slice {slice_report}")
+lines.append(f"network: {node_count} nodes, {len(h2)} resistors, {len(sources)} tap nodes, {iteration} iterations")
+for owner, cells, macros in counts:
+    lines.append(f"  {owner:10s} {cells:7d} cells {macros:3d} macros")
+for rail, region, value, x, y in worst_rows:
+    if region == "chip":
+        lines.append(f"{rail} worst {value:.2f} mV at ({x:.1f}, {y:.1f}) um")
+    else:
+        lines.append(f"  {rail} in {region:10s} {value:.2f} mV")
+for k, net, cx, cy, amperes in arrays:
+    lines.append(f"  tap {k} ({net}) delivers {amperes * 1e3:.1f} mA")
+lines.extend(notes)
+lines.append(f"limit {limit_mv:.1f} mV per rail: {'PASS' if verdict else 'FAIL'}"
+             + (" (estimate)" if notes else ""))
 with open(os.path.join(out_dir, "combined_ir.rpt"), "w") as report:
     report.write("\n".join(lines) + "\n")
 print("\n".join(lines))
 
+# ---------------------------------------------------------------- tables
+with open(os.path.join(out_dir, "combined_ir_drops.csv"), "w", newline="") as table:
+    writer = csv.writer(table)
+    writer.writerow(["rail", "region", "worst_mv", "x_um", "y_um", "limit_mv"])
+    for rail, region, value, x, y in worst_rows:
+        writer.writerow([rail, region, f"{value:.3f}", f"{x:.2f}", f"{y:.2f}", f"{limit_mv:g}"])
 
-# ---------------------------------------------------------------- map
-# Two panels, VDD above VSS, the worst node drop of each pixel, black to
-# red to yellow to white over 0 to the limit.
-def write_png(path, pixels):
-    height, width, _ = pixels.shape
-    raw = b"".join(b"\x00" + pixels[row].astype(numpy.uint8).tobytes() for row in range(height))
+with open(os.path.join(out_dir, "combined_ir_arrays.csv"), "w", newline="") as table:
+    writer = csv.writer(table)
+    writer.writerow(["array", "net", "x_um", "y_um", "current_ma"])
+    for k, net, cx, cy, amperes in arrays:
+        writer.writerow([k, net, f"{cx:.2f}", f"{cy:.2f}", f"{amperes * 1e3:.2f}"])
 
-    def chunk(kind, data):
-        return struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data) & 0xFFFFFFFF)
-
-    with open(path, "wb") as picture:
-        picture.write(b"\x89PNG\r\n\x1a\n")
-        picture.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)))
-        picture.write(chunk(b"IDAT", zlib.compress(raw, 9)))
-        picture.write(chunk(b"IEND", b""))
-
-
-map_w = 800
-map_h = max(1, int(map_w * die_h / die_w))
-panels = []
-for code in (0, 1):
+# Worst drop of each rail in square tiles; a tile without a node of the
+# rail is left empty.
+columns = int(math.ceil(die_w / dbu / tile_um))
+rows = int(math.ceil(die_h / dbu / tile_um))
+tiles = {}
+for rail, code in rails:
     mask = (net_of == code) & fed[root]
-    image = numpy.zeros((map_h, map_w))
-    px = numpy.clip((xy[mask, 0] - die.xMin() / dbu) / (die_w / dbu) * map_w, 0, map_w - 1).astype(int)
-    py = numpy.clip((1 - (xy[mask, 1] - die.yMin() / dbu) / (die_h / dbu)) * map_h, 0, map_h - 1).astype(int)
-    numpy.maximum.at(image, (py, px), node_drop[mask])
-    level = numpy.clip(image / limit_mv, 0, 1)
-    rgb = numpy.stack([numpy.clip(level * 3, 0, 1), numpy.clip(level * 3 - 1, 0, 1),
-                       numpy.clip(level * 3 - 2, 0, 1)], axis=2) * 255
-    panels.append(rgb)
-    panels.append(numpy.full((4, map_w, 3), 255.0))
-write_png(os.path.join(out_dir, "combined_ir.png"), numpy.concatenate(panels[:-1], axis=0))
+    grid = numpy.full((rows, columns), -1.0)
+    tx = numpy.clip(((xy[mask, 0] - die.xMin() / dbu) / tile_um).astype(int), 0, columns - 1)
+    ty = numpy.clip(((xy[mask, 1] - die.yMin() / dbu) / tile_um).astype(int), 0, rows - 1)
+    numpy.maximum.at(grid, (ty, tx), node_drop[mask])
+    tiles[rail] = grid
+
+with open(os.path.join(out_dir, "combined_ir_tiles.csv"), "w", newline="") as table:
+    writer = csv.writer(table)
+    writer.writerow(["x_um", "y_um", "vdd_mv", "vss_mv"])
+    for row in range(rows):
+        for column in range(columns):
+            values = [tiles[rail][row, column] for rail, _ in rails]
+            if max(values) < 0:
+                continue
+            writer.writerow([f"{die.xMin() / dbu + (column + 0.5) * tile_um:.1f}",
+                             f"{die.yMin() / dbu + (row + 0.5) * tile_um:.1f}"]
+                            + [f"{value:.3f}" if value >= 0 else "" for value in values])
+
+# ---------------------------------------------------------------- maps
+half_w = tap_w_um / 2
+half_h = tap_h_um / 2
+marks = [(f"{net} {k}", net, (cx - half_w, cy - half_h, cx + half_w, cy + half_h))
+         for k, net, cx, cy, _ in arrays]
+for rail, _ in rails:
+    value, x, y = worst[rail]
+    title = (f"{rail} drop at {scale:g} x virus power: worst {value:.2f} mV at "
+             f"({x:.1f}, {y:.1f}) um, limit {limit_mv:g} mV")
+    ir_map.rail_map(os.path.join(out_dir, f"combined_ir_{rail.lower()}.png"), title, tiles[rail],
+                    (die.xMin() / dbu, die.yMin() / dbu), tile_um, limit_mv, slice_boxes, marks, (x, y), rail)
 
 # OpenROAD's Python turns sys.exit into a failing exit status, so the
 # verdict leaves through os._exit once the output is flushed.

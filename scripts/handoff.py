@@ -19,7 +19,6 @@ TOP = "frydek_stm"
 SLICE = "stm_slice"
 CORNERS = {"slow": "slow_1p08V_125C", "typ": "typ_1p20V_25C", "fast": "fast_1p32V_m40C"}
 MODES = ("func", "shift")
-RAILS = ("VDD", "VSS")
 
 
 def stop(text):
@@ -46,21 +45,23 @@ def layout_views(flow, signoff):
     return views
 
 
+IR_FILES = ["combined_ir_vdd.png", "combined_ir_vss.png", "combined_ir_tiles.csv",
+            "combined_ir_drops.csv", "combined_ir_arrays.csv", "combined_ir.rpt"]
+
+
 def ir_views(ir_dir):
     views = []
-    for rail in RAILS:
-        for kind in ("png", "csv"):
-            found = sorted(path for path in glob.glob(os.path.join(ir_dir, f"*{rail}*.{kind}"))
-                           if os.path.isfile(path))
-            if len(found) != 1:
-                stop(f"{ir_dir}: {len(found)} {kind} files name {rail}, one is needed: {found}")
-            views.append((f"{TOP}_ir_{rail}.{kind}", found[0], None))
+    for name in IR_FILES:
+        path = os.path.join(ir_dir, name)
+        if not os.path.isfile(path) or os.path.getsize(path) == 0:
+            stop(f"{ir_dir}: no {name}")
+        views.append((f"{TOP}_{name.replace('combined_', '')}", path, None))
     return views
 
 
 def expected_names():
     names = [name for name, _, _ in layout_views("", "")]
-    names += [f"{TOP}_ir_{rail}.{kind}" for rail in RAILS for kind in ("png", "csv")]
+    names += [f"{TOP}_{name.replace('combined_', '')}" for name in IR_FILES]
     names += [f"{TOP}_{mode}.sdc" for mode in MODES]
     names += [f"{TOP}_pins.csv", "verdicts.txt"]
     return sorted(names)
