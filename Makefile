@@ -19,7 +19,8 @@ SIGNOFF_J  ?= 4
 CI_LOGS    := build/ci
 
 .PHONY: all ci signoff-lock signoff-bench-slice signoff-bench-top signoff-mutants-slice \
-        signoff-mutants-top early-slice early-top sim clean
+        signoff-mutants-top signoff-power-slice signoff-power-top ci-combined-ir ci-combined-ir-fault \
+        early-slice early-top sim clean
 
 all: layout
 
@@ -44,6 +45,22 @@ signoff-mutants-top:
 	$(SIGNOFF) run signoff/frydek_stm.toml --only coverage,mutants -j $(SIGNOFF_J) \
 	  --out build/signoff/frydek_stm.mutants
 
+# The power check alone, whose reports give the combined IR solve the
+# powers of CI's own layouts
+signoff-power-slice:
+	$(SIGNOFF) run signoff/stm_slice.toml --only power -j $(SIGNOFF_J) \
+	  --out build/signoff/stm_slice.power
+
+signoff-power-top:
+	$(SIGNOFF) run signoff/frydek_stm.toml --only power -j $(SIGNOFF_J) \
+	  --out build/signoff/frydek_stm.power
+
+CI_POWER := IR_TOP_REPORT=build/signoff/frydek_stm.power/report.json \
+            IR_SLICE_REPORT=build/signoff/stm_slice.power/report.json
+
+ci-combined-ir ci-combined-ir-fault: ci-%:
+	$(MAKE) --no-print-directory $* $(CI_POWER)
+
 # Constraints and taps of each placed level
 early-slice: $(SLICE_OUT)/5_place.odb
 	$(SIGNOFF) run signoff/stm_slice.toml --early $(SLICE_OUT)/5_place.def -j $(SIGNOFF_J)
@@ -55,7 +72,8 @@ early-top: $(TOP_OUT)/5_place.odb
 CI_STEPS := signoff-lock signoff-bench-top signoff-bench-slice signoff-mutants-top \
             signoff-mutants-slice xprop slice-synth top-synth slice-check slice-check-faults \
             early-slice top-check top-check-faults early-top slice-check-route top-check-route \
-            equiv-slice equiv-top netsim netsim-faults combined-ir combined-ir-fault
+            equiv-slice equiv-top netsim netsim-faults signoff-power-slice signoff-power-top \
+            ci-combined-ir ci-combined-ir-fault
 
 ci:
 	scripts/run_steps.sh $(CI_LOGS) $(CI_STEPS)

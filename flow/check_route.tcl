@@ -15,6 +15,11 @@ foreach corner_name {slow fast} {
   scaled_spef $spef [dict get $corner_cap_scale $corner_name] $target
   read_spef -corner $corner_name $target
 }
+# The final layout is timed in the func mode, as sign-off times it, with
+# test_mode and scan_en held at 0. Left free, as the layout stages leave
+# them, they time rst_n through the synchronizers' test bypass against the
+# func clock, which no mode of the block does.
+set ::env(SDC_SCAN_FREE) 0
 read_sdc constraints/$level.sdc
 set_propagated_clock [all_clocks]
 
