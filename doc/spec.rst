@@ -498,13 +498,11 @@ It reaches east and west to the nearby straps of its net. Straps of the other
 net are cut around the plate, and their ends stay joined through the Metal5
 straps that they cross.
 
-A TopMetal1 bus of each net runs along the centreline over the width of the
-die, 34 um high and 3 um clear of the plates: VDD north of the arrays and
-VSS south of them. Each plate reaches its own bus, and the straps of the
-other net are cut around a bus as around a plate. The buses feed every strap
-of their net from the arrays, so that no strap depends on current carried
-sideways through a slice's Metal5. Plates and buses are drawn in the top
-grid only.
+No TopMetal1 bus runs along the centreline. A bus of one net would cut
+every strap of the other net, whose current would then cross the cut on the
+slices' Metal4: with a VSS bus south of the arrays, the VDD current of the
+southern two thirds of the slices took that way, and VDD dropped twice as far
+as VSS. Plates are drawn in the top grid only.
 
 8.5 IR drop
 -----------
