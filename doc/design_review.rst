@@ -292,7 +292,92 @@ run full-2. The case below was worked through it.
      - resets (every reset alone with an access in the first cycle after
        it), workload, netlist scan shift of all 20 chains
 
-5 Tests
+5 Findings of the closing runs
+==============================
+
+The closing runs of both levels gave the findings below. Each names the run
+or test that shows it, and the figures are those of that run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - ID
+     - Case
+     - Severity
+     - Fix
+     - Test
+   * - K1
+     - A slice mutant loads the MBIST engine's timer with 2 at the start,
+       so the run ends two cycles late, against done at 10 N + 6 cycles
+       after the start (6). The slice's ports show it only through the
+       TAP and register crossings.
+     - minor
+     - Assertions in stm_mbist hold the run's start, each step, its
+       length and the enables to their cycles. At the top, each slice's
+       done must rise exactly two cycles after the coarse map's, behind
+       the slice's input and output registers (6).
+     - tap fails on the mutant (sign-off mutants, 26 of 30 caught); the
+       slice assertions fail it in tap and resets when the change is
+       applied to the RTL
+   * - K2
+     - A slice mutant inverts the write enable of one window slot's low
+       column, so a column is released before the last lane that needs it
+       has read it (3.4).
+     - minor
+     - An assertion in stm_window checks at every lane read that the
+       column is still inside the window range. No port of the slice
+       shows the mutant, and the mutants check runs the slice as a netlist
+       without assertions, so it survives there.
+     - 7 of 8 bench runs fail with the change applied to the RTL
+   * - K3
+     - Mutants 5, 11, 20 and 30 survive. 11 holds A_BIST_MEN high while
+       A_BIST_EN is high, and 30 leaves one window entry without a reset.
+       Both break the wording of 5 and 4.2 without an effect, because the
+       gated clock does not tick and every entry is loaded before it is
+       read. 5 changes a column count that the fill logic never reads.
+     - none
+     - None. 26 of 30 meets the bar of 26.
+     - sign-off mutants of the slice
+   * - K4
+     - The top's units given placement regions from the data flow (coarse
+       matcher in band 1 and the tier 1 ends, stream units at the
+       corridor, each slice's ends above it, the bridge by the west pins)
+       gave 7.5 to 11.8 m of wire against 6.5 m without regions, and
+       global-route overflow of 9,571 to 25,858 tracks against 1,237. The
+       coarse matcher holds 0.8 of the top's 1.3 mm2 of cells, more than
+       band 1 takes at any density that routes.
+     - minor
+     - No regions. The placement density is 0.5, and each bank's top
+       40 um of band 2 keeps its cells to 30%.
+     - run full-4 (regions trials and the top's global route)
+   * - K5
+     - The layout read the kit's cell Liberty, sign-off the platform's
+       copy, an earlier revision. The flow read the top's setup 0.17 to
+       0.38 ns worse than sign-off in run full-3.
+     - minor
+     - The layout and flat timing read the platform's Liberty, and routed
+       stages extract before the SDC is read, as sign-off does.
+     - full-3d reports within 0.026 ns of sign-off
+   * - K6
+     - A VSS bus along the tap line cut every VDD strap, so the VDD
+       current of the southern two thirds of the slices crossed 40 um of
+       slice Metal4: 22.15 mV on VDD against 11.77 mV on VSS.
+     - minor
+     - No TopMetal1 bus runs along the tap line (8.4).
+     - combined IR solve, run full-4
+   * - K7
+     - ECO rounds were judged with hold met first, and kept a round with
+       18 slew faults and setup -0.477 ns over one with 9 faults and
+       +0.328 ns whose hold was 0.014 ns short. A router call that gave
+       back the same wiring stopped the ECO with shorts.
+     - minor
+     - A round counts as better on fewer limit faults first, then on less
+       slack missed. A stuck call takes up the marked nets and routes
+       them again.
+     - slice ECO of run full-4
+
+6 Tests
 =======
 
 The tests named above are listed below with their state after run full-1.

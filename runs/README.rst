@@ -180,9 +180,53 @@ that decided something is linked in the last column.
      - 0
      - -
      - full_3
+   * - full-4a
+     - stm_slice
+     - 3
+     - signed off (clocks failed)
+     - +0.379
+     - 0
+     - +0.126
+     - 1,134
+     - 0
+     - -
+     - full_4
+   * - full-4a
+     - frydek_stm
+     - 3
+     - signed off (partial)
+     - +0.215
+     - 0
+     - +0.131
+     - 426
+     - 0
+     - -
+     - full_4
+   * - full-4e
+     - frydek_stm
+     - 3
+     - signed off (partial)
+     - +0.098
+     - 0
+     - +0.122
+     - 500
+     - 0
+     - -
+     - full_4
+   * - full-4d
+     - stm_slice
+     - 3
+     - ECO
+     - +0.184
+     - 0
+     - +0.117
+     - 1,134
+     - 0
+     - -
+     - full_4
 
 Hold is before the clock tree and is repaired after it, except in the
-signed-off rows of runs full-1 to full-3, whose slack is sign-off's (func
+signed-off rows of runs full-1 to full-4, whose slack is sign-off's (func
 mode; hold at the fast corner; the full-2 top's hold and the full-3a row
 are the flow's). Their area is the standard cell area with filler cells.
 Overflow is the global router's last count of tracks over capacity (the
