@@ -56,23 +56,12 @@ proc instance_places {} {
 # ---------------------------------------------------------------- late clock branches
 # Behind some clock gates the tree builder drives long wires from single
 # buffers, which its estimate prices low: once extracted such a stage takes
-# up to 0.8 ns and its flops arrive 0.6 ns after the mean. Two stages of
-# 0.3 ns left port registers 0.6 ns late in the slice of run full-4. Each buffer on
+# up to 0.8 ns and its flops arrive 0.6 ns after the mean. Each buffer on
 # the clock path of a flop that arrives more than clock_late_limit after
 # the mean, and that takes more than clock_stage_limit itself, becomes the
 # strongest clock buffer. The first round then routes its nets again.
-# So does the tree buffer that drives a flop's clock pin with a slew over
-# clock_slew_limit, or a tree buffer's input with a slew over
-# clock_inner_slew_limit, in up to three passes, since a stronger leaf
-# loads the buffer before it. The inner limit keeps to the 1 ns slew limit
-# with margin: at the flops' 0.13 ns it took 370 of the slice's buffers, and
-# the first round then left more slew faults than it found: such leaves reach sinks some 450 um apart, and their
-# wire, not the corner, sets the slew, which sign-off holds to 150 ps at
-# the typical corner.
 set clock_late_limit  0.3
-set clock_stage_limit 0.25
-set clock_slew_limit  0.13
-set clock_inner_slew_limit 0.6
+set clock_stage_limit 0.35
 set clock_strong      sg13g2_buf_16
 
 proc flop_clock_arrivals {} {
@@ -89,41 +78,12 @@ proc flop_clock_arrivals {} {
 }
 
 proc upsize_late_clock_buffers {} {
-  global clock_late_limit clock_stage_limit clock_slew_limit clock_inner_slew_limit clock_strong cts_buffers
+  global clock_late_limit clock_stage_limit clock_strong cts_buffers
   set block [ord::get_db_block]
   set arrivals [flop_clock_arrivals]
   set values [dict values $arrivals]
   set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
   set chosen {}
-  set slow_leaves {}
-  set strong [[ord::get_db] findMaster $clock_strong]
-  for {set pass 0} {$pass < 3} {incr pass} {
-    set sinks {}
-    dict for {name arrival} $arrivals {
-      lappend sinks [[$block findInst $name] findITerm CLK] $clock_slew_limit
-    }
-    foreach inst [$block getInsts] {
-      if {[[$inst getMaster] getName] in $cts_buffers} {
-        lappend sinks [$inst findITerm A] $clock_inner_slew_limit
-      }
-    }
-    set swapped 0
-    foreach {iterm limit} $sinks {
-      if {[$iterm getNet] eq "NULL"} continue
-      if {[get_property [get_pins [pin_name $iterm]] slew_max] <= $limit} continue
-      foreach candidate [[$iterm getNet] getITerms] {
-        if {![$candidate isOutputSignal]} continue
-        set inst [$candidate getInst]
-        set master [[$inst getMaster] getName]
-        if {$master in $cts_buffers && $master ne $clock_strong} {
-          $inst swapMaster $strong
-          dict set slow_leaves [$inst getName] 1
-          incr swapped
-        }
-      }
-    }
-    if {$swapped == 0} break
-  }
   dict for {name arrival} $arrivals {
     if {$arrival <= $mean + $clock_late_limit} continue
     set iterm [[$block findInst $name] findITerm CLK]
@@ -148,12 +108,13 @@ proc upsize_late_clock_buffers {} {
       set iterm $input
     }
   }
+  set strong [[ord::get_db] findMaster $clock_strong]
   foreach name [dict keys $chosen] {
     [$block findInst $name] swapMaster $strong
   }
-  puts [format "late or slow clock branches: mean flop arrival %.3f ns, %d buffers made %s, %d of them for slew" \
-    $mean [expr {[dict size $chosen] + [dict size $slow_leaves]}] $clock_strong [dict size $slow_leaves]]
-  return [expr {[dict size $chosen] + [dict size $slow_leaves]}]
+  puts [format "late clock branches: mean flop arrival %.3f ns, %d buffers made %s" \
+    $mean [dict size $chosen] $clock_strong]
+  return [dict size $chosen]
 }
 
 # ---------------------------------------------------------------- rounds
