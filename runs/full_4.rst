@@ -310,6 +310,18 @@ makes such buffers sg13g2_buf_16 before its first round:
        +0.184, +0.117 ns, 4 faults; round 3 left router markers, and
        round 2 was kept
 
+Sign-off of the full-4d slice (stopped after its timing checks) found the
+clock check worse and the slews broken:
+
+.. code-block:: text
+
+   FAIL  electrical  slew/func/slow: 4 pins over; worst rebuffer375/A 1.767 ns
+   FAIL  clocks      port_skew/func/slow/clk: 0.75039 ns (at most 0.5), 8 registers
+                     slew/func/typ: 179.75 ps (at most 150), 2 pins
+
+The stronger buffers were taken out of the flow again (commit 0ac75d7), so
+that the flow builds the slice of full-4a.
+
 7 Top
 =====
 
@@ -325,14 +337,15 @@ ns, hold +0.122 ns, no pin over a limit.
 8 Not run, and open
 ===================
 
-* Neither level has a whole sign-off run that ends in SIGNOFF PASS on the
-  final flow. The slice of full-4a failed only its clock check. The ECO's
-  clock repair was changed after it, and the slice of full-4d, built with
-  the final flow, ends its ECO with 4 slew faults in the flow's own
-  reading; its whole sign-off run was started without ``--record``.
+* Neither level has a whole sign-off run that ends in SIGNOFF PASS. The
+  flow as committed builds the slice of full-4a, which failed only its
+  clock check; the repairs tried for it (full-4b to 4d) made it worse.
 * The top has no whole sign-off run in full-4: its lvs and levels wait for
   the slice, and its drc (90 minutes) was not run on the snapped pin boxes.
 * The clock check's flop spread and skew stay open (section 5).
 * Global-route overflow stays: 426 to 500 tracks at the top, 1,134 in the
   slice.
 * The route check reads 0.096 ns below sign-off on the top of full-4e.
+* The own checks (flat timing, clock check, netlist BIST and scan) were
+  not run on full-4e, and ``make signoff`` was not run from a clean
+  checkout.
