@@ -46,17 +46,18 @@ signoff-mutants-top:
 	  --out build/signoff/frydek_stm.mutants
 
 # The power check alone, whose reports give the combined IR solve the
-# powers of CI's own layouts
+# powers of CI's own layouts. The slice's goes where the top's
+# configuration looks for the slice's report, which the top's power check
+# reads.
 signoff-power-slice:
 	$(SIGNOFF) run signoff/stm_slice.toml --only power -j $(SIGNOFF_J) \
-	  --out build/signoff/stm_slice.power
+	  --out build/signoff/stm_slice
 
 signoff-power-top:
 	$(SIGNOFF) run signoff/frydek_stm.toml --only power -j $(SIGNOFF_J) \
 	  --out build/signoff/frydek_stm.power
 
-CI_POWER := IR_TOP_REPORT=build/signoff/frydek_stm.power/report.json \
-            IR_SLICE_REPORT=build/signoff/stm_slice.power/report.json
+CI_POWER := IR_TOP_REPORT=build/signoff/frydek_stm.power/report.json
 
 ci-combined-ir ci-combined-ir-fault: ci-%:
 	$(MAKE) --no-print-directory $* $(CI_POWER)

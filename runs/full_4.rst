@@ -215,9 +215,10 @@ powers of full-3d's sign-off:
      - 10.89
      - full-3d, grid replaced
    * - no buses (flow)
-     - 15.98
-     - 15.24
-     - full-4e (estimate: full-3d's top power, full-4a's slice power)
+     - 15.96
+     - 15.23
+     - full-4e over full-4a, each with the power of its own sign-off
+       power check
 
 The flow now draws no bus. The second set of straps was left out: the top
 built with it lost 1.2 ns of setup in its flow, because the clock tree's
