@@ -48,12 +48,13 @@ signoff-mutants-top:
 # The power check alone, whose reports give the combined IR solve the
 # powers of CI's own layouts. The slice's goes where the top's
 # configuration looks for the slice's report, which the top's power check
-# reads.
+# reads. The top's power check opens both levels' GDS, which the route
+# check steps do not build.
 signoff-power-slice:
 	$(SIGNOFF) run signoff/stm_slice.toml --only power -j $(SIGNOFF_J) \
 	  --out build/signoff/stm_slice
 
-signoff-power-top:
+signoff-power-top: $(TOP_OUT)/final/frydek_stm.gds
 	$(SIGNOFF) run signoff/frydek_stm.toml --only power -j $(SIGNOFF_J) \
 	  --out build/signoff/frydek_stm.power
 
