@@ -23,16 +23,21 @@ RELEASE_THREADS  := 4
 RELEASE_ENV       = OMP_NUM_THREADS=$(RELEASE_THREADS) OPENBLAS_NUM_THREADS=$(RELEASE_THREADS)
 
 # ---------------------------------------------------------------- release run
-# Layout stops the run when it fails. Every later step runs, each verdict
-# is printed and kept in $(RELEASE_LOGS)/verdicts.txt, and the run fails
-# if any step did. The combined IR solve reads the powers of both levels
-# from the reports under $(RELEASE_SIGNOFF).
+# The slice's layout stops the run when it fails. Every later step runs,
+# each verdict is printed and kept in $(RELEASE_LOGS)/verdicts.txt, and the
+# run fails if any step did. The slice's sign-off runs beside the top's
+# layout, which needs only the slice's views. The combined IR solve reads
+# the powers of both levels from the reports under $(RELEASE_SIGNOFF).
 RELEASE_CHECKS := slice-check-route top-check-route flat-timing clock-check combined-ir \
                   netsim-mbist netsim-scan
 
 signoff:
-	$(RELEASE_ENV) scripts/release_steps.sh $(RELEASE_LOGS) layout -- \
-	  signoff-slice signoff-top $(RELEASE_CHECKS) handoff
+	$(RELEASE_ENV) scripts/release_steps.sh $(RELEASE_LOGS) slice-final -- \
+	  top-layout-slice-signoff signoff-top $(RELEASE_CHECKS) handoff
+
+.PHONY: top-layout-slice-signoff
+top-layout-slice-signoff:
+	$(MAKE) --no-print-directory -k -j 2 top-final top-views signoff-slice
 
 # ---------------------------------------------------------------- sign-off of both levels
 # The top's configuration finds the slice's views and report through its
