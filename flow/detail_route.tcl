@@ -17,7 +17,7 @@ connect_supplies
 check_placement -verbose
 
 # ---------------------------------------------------------------- route
-set_routing_layers -signal [join $signal_layers -]
+set_routing_layers -signal [join $signal_layers -] -clock $clock_layers
 source flow/route_common.tcl
 route_until_clean $reports/route_drc.rpt
 check_antennas -report_file $reports/antennas.rpt

@@ -167,7 +167,7 @@ while {($clock_fixes > 0 || [needs_repair $faults]) && $rounds < $eco_rounds} {
   puts "eco round $rounds: [dict size $touched] nets to route again"
   global_route -end_incremental
 
-  set_routing_layers -signal [join $signal_layers -]
+  set_routing_layers -signal [join $signal_layers -] -clock $clock_layers
   if {[route_until_clean $level_dir/reports/eco_drc_$rounds.rpt] > 0} {
     puts "eco round $rounds left router markers; round $best_round is kept"
     break

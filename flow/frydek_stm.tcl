@@ -79,6 +79,7 @@ set scan_end_exclude {*.stage1* *.stage2* u_regs.*_level* u_regs.bist_status* u_
 # global routing overflowed in band 2 where the coarse matcher's logic met
 # the banks' pins.
 set signal_layers   {Metal2 Metal5}
+set clock_layers    Metal3-Metal5
 set place_density   0.50
 
 # ---------------------------------------------------------------- clock tree

@@ -57,6 +57,7 @@ set scan_row   37.8
 
 # ---------------------------------------------------------------- placement
 set signal_layers   {Metal2 Metal5}
+set clock_layers    Metal3-Metal5
 set place_density   0.70
 
 # ---------------------------------------------------------------- clock tree
