@@ -24,7 +24,7 @@ PNR_RUN        = $(PNR) -threads $(PNR_THREADS) -no_splash -exit
 
 # The tree builder spends skew on timing unless -max_skew bounds it, and
 # its leaves aim at the slew that the sign-off limit allows.
-CTS_ARGS      := -max_skew 0.15 -max_slew 0.15
+CTS_ARGS      := -max_skew 0.15 -max_slew 0.15 -sink_clustering_max_diameter 120
 export CTS_ARGS
 
 # ---------------------------------------------------------------- simulation
