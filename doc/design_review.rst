@@ -376,6 +376,21 @@ or test that shows it, and the figures are those of that run.
        slack missed. A stuck call takes up the marked nets and routes
        them again.
      - slice ECO of run full-4
+   * - K8
+     - Each of the slice's 148 clock gates clocks registers spread over
+       most of the slice, so the tree under a gate has nets of up to 1.5
+       mm between its buffers. Routed among crowded Metal2 and Metal3
+       wires, these carried up to three times the capacitance of their
+       pin span, and the flops' clock arrivals spread from 0.09 ns after
+       the tree to 0.67 ns after the latest. Leaves with eight sinks up
+       to 450 um apart gave 222.5 ps of clock slew (150 at most).
+     - major
+     - The nets between tree buffers route on Metal3 to Metal5, and leaf
+       clusters span 120 um at most. Bounds on clock net length, wider
+       clock nets, buffer spacing, the tree tool's own repair and copies
+       of the gates were tried and dropped.
+     - sign-off clocks of run full-5g: port skew 0.445 ns, clock slew
+       82.4 ps
 
 6 Tests
 =======
