@@ -39,15 +39,15 @@ stm_slice,bench_power_end_ns,485297
 stm_slice,bench_power_start_ns,85244.5
 stm_slice,bench_row_cycles,1707
 stm_slice,bench_tilted_row_cycles,1707
-stm_slice,cell_area_um2,1.64267e+06
+stm_slice,cell_area_um2,1.64889e+06
 stm_slice,core_area_um2,2.56882e+06
 stm_slice,die_area_um2,2.575e+06
 stm_slice,excepted_endpoints,0
 stm_slice,exceptions,2
-stm_slice,hold_slack_ns,0.129988
+stm_slice,hold_slack_ns,0.128203
 stm_slice,period_ns,7.8125
-stm_slice,power_mw,83.1196
-stm_slice,setup_slack_ns,0.563175
+stm_slice,power_mw,84.4888
+stm_slice,setup_slack_ns,0.459332
 stm_slice,synth_cells,65190
 stm_slice,timed_endpoints,86594
-stm_slice,wire_length_um,5.76781e+06
+stm_slice,wire_length_um,5.75747e+06
