@@ -49,12 +49,10 @@ if {$level eq "frydek_stm"} {
   detailed_placement
 }
 
-# ---------------------------------------------------------------- clock nets
+# ---------------------------------------------------------------- global route
 # On the crowded lower layers the nets between clock buffers took detours
 # that spread the flops' clock arrivals from 0.2 ns after the tree to
-# 0.85 ns once routed. The nets of the tree keep to the upper layers.
-
-# ---------------------------------------------------------------- global route
+# 0.85 ns once routed, so the nets of the tree keep to the upper layers.
 set_routing_layers -signal [join $signal_layers -] -clock $clock_layers
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
