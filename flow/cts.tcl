@@ -18,6 +18,9 @@ set tree_options {}
 if {[info exists ::env(CTS_ARGS)]} {
   set tree_options $::env(CTS_ARGS)
 }
+if {[info exists cts_cluster_diameter]} {
+  lappend tree_options -sink_clustering_max_diameter $cts_cluster_diameter
+}
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -sink_clustering_size $cts_cluster_size {*}$tree_options
 set_propagated_clock [all_clocks]

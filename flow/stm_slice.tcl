@@ -68,6 +68,9 @@ set place_density   0.70
 set cts_root_buffer  sg13g2_buf_16
 set cts_buffers      {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_cluster_size 8
+# Leaves behind the clock gates reached sinks 450 um apart and missed the
+# clock slew limit once routed, so a leaf cluster spans 120 um at most.
+set cts_cluster_diameter 120
 set macro_clock_lead  0.5
 set macro_clock_reach 150.0
 set macro_clock_pad   sg13g2_buf_2
