@@ -23,10 +23,8 @@ PNR           := laypnr
 PNR_RUN        = $(PNR) -threads $(PNR_THREADS) -no_splash -exit
 
 # The tree builder spends skew on timing unless -max_skew bounds it, and
-# its leaves aim at the slew that the sign-off limit allows. Leaves behind
-# the slice's clock gates reached sinks 450 um apart and missed that slew
-# once routed, so a leaf cluster spans 120 um at most.
-CTS_ARGS      := -max_skew 0.15 -max_slew 0.15 -sink_clustering_max_diameter 120
+# its leaves aim at the slew that the sign-off limit allows.
+CTS_ARGS      := -max_skew 0.15 -max_slew 0.15
 export CTS_ARGS
 
 # ---------------------------------------------------------------- simulation
