@@ -224,9 +224,53 @@ that decided something is linked in the last column.
      - 0
      - -
      - full_4
+   * - full-5f
+     - stm_slice
+     - 3
+     - ECO
+     - +0.115
+     - 0
+     - +0.092
+     - 1,119
+     - 0
+     - -
+     - full_5
+   * - full-5g
+     - stm_slice
+     - 3
+     - signed off
+     - +0.459
+     - 0
+     - +0.128
+     - 694
+     - 0
+     - 1,648,890
+     - full_5
+   * - full-5g
+     - frydek_stm
+     - 3
+     - signed off (failed)
+     - +0.200
+     - 0
+     - +0.134
+     - 723
+     - 0
+     - -
+     - full_5
+   * - full-5h
+     - frydek_stm
+     - 3
+     - signed off (partial)
+     - +0.023
+     - 0
+     - +0.121
+     - 672
+     - 0
+     - -
+     - full_5
 
 Hold is before the clock tree and is repaired after it, except in the
-signed-off rows of runs full-1 to full-4, whose slack is sign-off's (func
+signed-off rows of runs full-1 to full-5, whose slack is sign-off's (func
 mode; hold at the fast corner; the full-2 top's hold and the full-3a row
 are the flow's). Their area is the standard cell area with filler cells.
 Overflow is the global router's last count of tracks over capacity (the
