@@ -46,7 +46,10 @@ top-layout-slice-signoff:
 SIGNOFF_RECORD ?= --record
 
 # A run passes only with SIGNOFF PASS: an open item fails the release.
+# Sign-off ties the slice's GDS to the slice's run through the checksums of
+# the inputs under the project's root, so the build folder must lie there.
 signoff-slice signoff-top: signoff-%:
+	@case "$(FLOW_OUT)" in /*|../*) echo "FLOW_OUT must lie under the project root"; exit 1;; esac
 	mkdir -p $(RELEASE_LOGS)
 	$(SIGNOFF) run signoff/$(if $(filter slice,$*),stm_slice,frydek_stm).toml -D build=$(FLOW_OUT) \
 	  -j $(SIGNOFF_J) $(SIGNOFF_RECORD) --out $(RELEASE_SIGNOFF)/$(if $(filter slice,$*),stm_slice,frydek_stm) \
