@@ -391,6 +391,28 @@ or test that shows it, and the figures are those of that run.
        of the gates were tried and dropped.
      - sign-off clocks of run full-5g: port skew 0.445 ns, clock slew
        82.4 ps
+   * - K9
+     - The top's flow read its final setup slack 0.141 ns under sign-off
+       in run full-5h (-0.115 against +0.023 ns). The flow's worst path
+       runs from rst_n through the test bypass multiplexer of the slices'
+       reset (slice_rst_n is rst_n while test_mode is high) to u_slice0's
+       rst_n pin, bounded by the reset's one-period limit. The flow leaves
+       test_mode free so that shift paths get hold repair, and so times
+       this path in func; sign-off's func mode holds test_mode at 0, where
+       the path does not exist, and its shift mode gives rst_n 16 ns. On
+       paths that both time, the figures agree: the endpoint that binds
+       sign-off (u_coarse_map.win_rdata[17], +0.0229 ns) reads +0.021 ns
+       in the flow. In run full-5g, where the bypass path did not bind,
+       the flow's worst was +0.137 ns and the endpoint that binds sign-off
+       (u_coarse_matcher.feed_right_stack[1]) read +0.155 ns against
+       +0.200 ns.
+     - minor
+     - None in the design. The measured cause is recorded; the flow's
+       slack on the clock's own path group is the figure to compare with
+       sign-off. The bypass path is real in shift, where sign-off times
+       it.
+     - final slack reports of the top's flow and sign-off's func mode at
+       the slow corner, runs full-5g and full-5h
 
 6 Tests
 =======
