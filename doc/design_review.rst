@@ -331,14 +331,27 @@ or test that shows it, and the figures are those of that run.
        without assertions, so it survives there.
      - 7 of 8 bench runs fail with the change applied to the RTL
    * - K3
-     - Mutants 5, 11, 20 and 30 survive. 11 holds A_BIST_MEN high while
-       A_BIST_EN is high, and 30 leaves one window entry without a reset.
-       Both break the wording of 5 and 4.2 without an effect, because the
-       gated clock does not tick and every entry is loaded before it is
-       read. 5 changes a column count that the fill logic never reads.
+     - Mutants 11, 20, 30 and 31 of the slice's draw survive (runs
+       full-5g and release-1; run full-4 drew 5 in place of 31, which
+       changed a column count that the fill logic never reads). 11 holds
+       A_BIST_MEN high while A_BIST_EN is high, and 30 leaves one window
+       entry without a reset. Both break the wording of 5 and 4.2 without
+       an effect, because the gated clock does not tick and every entry is
+       loaded before it is read. 20 is K2. 31 sets bit 1 of the previous
+       row that the window's second read run gives bank 1 when the
+       following pixel's top entry lies in bank 0. With L = 3 the second
+       run holds at most two lanes, which read the entry's bank and the
+       bank before it (0 and 2), so no lane takes bank 1 from that run:
+       31 changes no result and breaks no rule of the specification.
      - none
      - None. 26 of 30 meets the bar of 26.
-     - sign-off mutants of the slice
+     - sign-off mutants of the slice. For 31, a one-off run outside the
+       repository (not committed) applied the change to bank 1's row in
+       the RTL and counted, in the workload and tilted runs with the
+       sign-off's simulator, the cycles in which a lane takes the second
+       run while the rows differ (1,664 and 308 to 640 in each slice)
+       and those in which such a lane's stack differs (none); the same
+       change applied to banks 1 and 2 failed every bench run.
    * - K4
      - The top's units given placement regions from the data flow (coarse
        matcher in band 1 and the tier 1 ends, stream units at the
