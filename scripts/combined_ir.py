@@ -9,6 +9,7 @@ import csv
 import json
 import math
 import os
+import re
 import sys
 
 import numpy
@@ -85,11 +86,41 @@ def report_power(path):
     total, macro = figures
     if total <= 0 or macro > total:
         fail(f"{path}: power {total * 1e3} mW with {macro * 1e3} mW in macros")
-    return report.get("top"), total, macro
+    notes = check.get("notes", [])
+    if not isinstance(notes, list):
+        fail(f"{path}: checks.power.notes is not a list")
+    return report.get("top"), total, macro, notes
 
 
-top_design, top_w, top_mac_w = report_power(top_report)
-slice_design, slice_w, slice_mac_w = report_power(slice_report)
+top_design, top_w, top_mac_w, top_notes = report_power(top_report)
+slice_design, slice_w, slice_mac_w, _ = report_power(slice_report)
+
+
+# The top's power check counts each copy of the slice either with the power
+# of the slice's own sign-off run, inside its macro share, or, where it
+# finds no such run, with what the slice's Liberty states (nothing). The
+# solve draws the slices' currents from the slice's own report, so their
+# share leaves the top's figures here. A note that says neither stops it.
+def slice_counted(notes):
+    counted = None
+    for note in notes:
+        found = re.fullmatch(rf"each {re.escape(slice_design)} counts with the ([0-9.]+) mW of its own run",
+                             str(note))
+        if found:
+            counted = float(found.group(1)) * 1e-3
+            if abs(counted - slice_w) > 0.006e-3:
+                fail(f"{top_report}: the top counts each {slice_design} with {counted * 1e3:.2f} mW, "
+                     f"and the slice's report gives {slice_w * 1e3:.4f} mW")
+            return True
+        if re.match(rf"the power of {re.escape(slice_design)} is only what Liberty", str(note)):
+            counted = False
+    if counted is None:
+        fail(f"{top_report}: no note of the power check says how {slice_design} was counted")
+    return False
+
+
+top_counts_slices = slice_counted(top_notes)
+power_notes = []
 
 
 # The report's power/instances.tsv must list exactly the instances of the
@@ -142,6 +173,20 @@ for report_path, design, block in ((top_report, top_design, top_block),
     if design != block.getName():
         fail(f"{report_path} is the report of {design!r}, and the DEF holds {block.getName()}")
     check_instances(report_path, block)
+
+# The slices' share leaves the top's total and macro figures.
+slice_copies = sum(1 for inst in top_block.getInsts() if inst.getMaster().getName() == slice_design)
+if slice_copies == 0:
+    fail(f"{top_def} places no {slice_design}")
+if top_counts_slices:
+    share = slice_copies * slice_w
+    if top_w - share <= 0 or top_mac_w - share < -0.05e-3:
+        fail(f"{top_report}: {top_w * 1e3:.2f} mW with {top_mac_w * 1e3:.3f} mW in macros cannot hold "
+             f"{slice_copies} copies of {slice_w * 1e3:.2f} mW")
+    top_w -= share
+    top_mac_w = max(top_mac_w - share, 0.0)
+    power_notes.append(f"the top's report counts {slice_copies} copies of {slice_design} at "
+                       f"{slice_w * 1e3:.2f} mW, taken out of its figures")
 
 sheet = {}
 cut_r = {}
@@ -625,6 +670,7 @@ lines.append(f"power from sign-off (mW): top {top_w * 1e3:.2f} (SRAM {top_mac_w 
              f"each slice {slice_w * 1e3:.2f} (SRAM {slice_mac_w * 1e3:.2f})")
 lines.append(f"  top   {top_report}")
 lines.append(f"  slice {slice_report}")
+lines.extend(f"  {note}" for note in power_notes)
 lines.append(f"network: {node_count} nodes, {len(h2)} resistors, {len(sources)} tap nodes, {iteration} iterations")
 for owner, cells, macros in counts:
     lines.append(f"  {owner:10s} {cells:7d} cells {macros:3d} macros")
