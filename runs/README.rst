@@ -268,9 +268,53 @@ that decided something is linked in the last column.
      - 0
      - -
      - full_5
+   * - release-1
+     - stm_slice
+     - 3
+     - signed off
+     - +0.459
+     - 0
+     - +0.128
+     - 694
+     - 0
+     - 1,648,890
+     - release
+   * - release-1
+     - frydek_stm
+     - 3
+     - signed off (failed)
+     - +0.023
+     - 0
+     - +0.121
+     - 672
+     - 0
+     - 1,434,030
+     - release
+   * - release-2
+     - stm_slice
+     - 3
+     - signed off
+     - +0.459
+     - 0
+     - +0.128
+     - 694
+     - 0
+     - 1,648,890
+     - release
+   * - release-2
+     - frydek_stm
+     - 3
+     - signed off
+     - +0.023
+     - 0
+     - +0.121
+     - 672
+     - 0
+     - 1,434,030
+     - release
 
 Hold is before the clock tree and is repaired after it, except in the
-signed-off rows of runs full-1 to full-5, whose slack is sign-off's (func
+signed-off rows of runs full-1 to full-5 and the release runs, whose slack is sign-off's (func
 mode; hold at the fast corner; the full-2 top's hold and the full-3a row
 are the flow's). Their area is the standard cell area with filler cells.
 Overflow is the global router's last count of tracks over capacity (the
