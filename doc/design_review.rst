@@ -426,6 +426,22 @@ or test that shows it, and the figures are those of that run.
        it.
      - final slack reports of the top's flow and sign-off's func mode at
        the slow corner, runs full-5g and full-5h
+   * - K10
+     - Once the slice's own sign-off run lay under the project's root, the
+       top's power check counted each slice with that run's 84.49 mW in
+       its macro share (368.17 mW in all, 337.99 mW in macros), where the
+       earlier runs counted the slices at nothing. The combined IR solve
+       read the top's figures as the top's own, so it gave the slices'
+       338 mW to the top's ten SRAMs as well as drawing the slices' own
+       current, and read 36.2 mV on each rail.
+     - major
+     - The solve takes the slices' share out of the top's figures when
+       the power check's note says that it counted them, and stops when
+       no note says how the slice was counted.
+     - combined IR of release-1 (36.22 mV VDD, 36.24 mV VSS) and of the
+       mended solve on the same layouts (16.24 mV, 15.41 mV); the solve
+       fails on a report whose note gives another slice power and on one
+       without the note
 
 6 Tests
 =======
