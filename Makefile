@@ -136,3 +136,35 @@ combined-ir-fault:
 	  IR_TOP_REPORT=$(IR_OUT)/fault_layout/report.json IR_OUT=$(IR_OUT)/fault_layout \
 	  $(IR_RUN) > $(IR_OUT)/fault_layout/combined_ir.log 2>&1
 	grep 'combined_ir: FAIL .*instances.tsv lists' $(IR_OUT)/fault_layout/combined_ir.log
+
+# ---------------------------------------------------------------- layout maps
+# Pictures of each level's global-route congestion report and of the clk
+# tree's arrivals from the flat clock check's list of sinks. The maps stop
+# on any line of their inputs that they do not understand.
+MAPS_OUT  ?= $(FLOW_OUT)/maps
+MAP_LEFS   = $(IR_KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+             $(IR_KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef \
+             $(SLICE_OUT)/final/stm_slice.lef
+
+.PHONY: maps maps-fault
+
+maps:
+	mkdir -p $(MAPS_OUT)
+	for level in stm_slice frydek_stm; do \
+	  python3 scripts/layout_maps.py congestion $$level $(FLOW_OUT)/$$level/7_global_route.def \
+	    $(FLOW_OUT)/$$level/reports/congestion.rpt $(MAPS_OUT)/$${level}_congestion.png $(MAP_LEFS) || exit 1; \
+	done
+	python3 scripts/layout_maps.py clock $(TOP_OUT)/final/frydek_stm.def $(SLICE_OUT)/final/stm_slice.def \
+	  $(FLAT_OUT)/clock_sinks.tsv $(MAPS_OUT)/clock_tree.png $(MAP_LEFS)
+
+maps-fault:
+	mkdir -p $(MAPS_OUT)/fault
+	sed '3s/.*/capacity unknown/' $(SLICE_OUT)/reports/congestion.rpt > $(MAPS_OUT)/fault/congestion.rpt
+	! python3 scripts/layout_maps.py congestion stm_slice $(SLICE_OUT)/7_global_route.def \
+	  $(MAPS_OUT)/fault/congestion.rpt $(MAPS_OUT)/fault/congestion.png $(MAP_LEFS) 2> $(MAPS_OUT)/fault/congestion.log
+	grep 'line not understood: capacity unknown' $(MAPS_OUT)/fault/congestion.log
+	cp $(FLAT_OUT)/clock_sinks.tsv $(MAPS_OUT)/fault/clock_sinks.tsv
+	echo 'u_slice7/nowhere/CLK	4.0' >> $(MAPS_OUT)/fault/clock_sinks.tsv
+	! python3 scripts/layout_maps.py clock $(TOP_OUT)/final/frydek_stm.def $(SLICE_OUT)/final/stm_slice.def \
+	  $(MAPS_OUT)/fault/clock_sinks.tsv $(MAPS_OUT)/fault/clock.png $(MAP_LEFS) 2> $(MAPS_OUT)/fault/clock.log
+	grep 'no place for u_slice7/nowhere/CLK' $(MAPS_OUT)/fault/clock.log

@@ -98,6 +98,13 @@ if {![llength $all_flops] || ![llength $slice_flops] || ![llength [dict get $gro
 }
 
 # Each copy's clock pin, taken at the cells inside that its net drives
+# Every sink with its arrival, for the map of the tree
+set channel [open $out/clock_sinks.tsv w]
+foreach row $all_sinks {
+  puts $channel [join $row "\t"]
+}
+close $channel
+
 set slice_pins {}
 foreach copy {u_slice0 u_slice1 u_slice2 u_slice3} {
   set loads [get_pins -quiet -of_objects [get_nets $copy/clk] -filter "direction == input && is_hierarchical == 0"]
