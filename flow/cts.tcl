@@ -55,28 +55,6 @@ estimate_parasitics -placement
 # with room under the fanout limit, whose arrival puts the macro's clock pin
 # closest to the set lead over the mean flop arrival. The lead gives the
 # macro read more time and lowers the hold requirement of its inputs.
-proc rise_arrival {pin} {
-  get_property [get_pins $pin] arrival_max_rise
-}
-
-# A buffer in front of one clock pin, and its removal
-proc pad_pin {iterm cell name} {
-  set box [$iterm getBBox]
-  set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-  set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-  insert_buffer -buffer_cell $cell -load_pins [list [pin_name $iterm]] -location [list $x $y] \
-    -buffer_name $name -net_name $name
-}
-
-proc unpad_pin {iterm} {
-  set pad [[net_driver [$iterm getNet]] getInst]
-  set pad_net [$iterm getNet]
-  set tree_net [[$pad findITerm A] getNet]
-  $iterm disconnect
-  $iterm connect $tree_net
-  odb::dbInst_destroy $pad
-  odb::dbNet_destroy $pad_net
-}
 
 # Nets of the clk tree ahead of any gate, with their drivers
 proc tree_nets {port} {

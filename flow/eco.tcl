@@ -7,8 +7,12 @@ source flow/load.tcl
 source flow/grid_common.tcl
 source flow/netlist_common.tcl
 source flow/route_common.tcl
+source flow/scan_stitch.tcl
 load_design 8_route $level_dir/reports/9_eco.spef
 set_propagated_clock [all_clocks]
+if {$level eq "frydek_stm"} {
+  source $::env(SLICE_DIR)/stm_slice_clock.tcl
+}
 
 # ---------------------------------------------------------------- state
 proc layout_faults {} {
@@ -117,6 +121,73 @@ proc upsize_late_clock_buffers {} {
   return [dict size $chosen]
 }
 
+# ---------------------------------------------------------------- routed clock alignment
+# The tree stage balanced the top's flops against the slices' mean flop
+# arrival and set each SRAM's lead on estimated wires. Routing makes the
+# top's own tree later than the slices' pins, so on the extracted layout
+# each slice's clock pin gets more pads until its flops' mean meets the
+# top's, and a macro's clock gate whose lead grew past the setting gets a
+# pad in front of it, as at the tree stage.
+proc top_flop_mean {} {
+  set arrivals {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq "sg13g2_sdfrbpq_1"
+        && [clock_source [$inst findITerm CLK]] eq {clk rise}} {
+      lappend arrivals [rise_arrival [pin_name [$inst findITerm CLK]]]
+    }
+  }
+  expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
+}
+
+# Pads in front of one pin while each brings its miss nearer to zero
+proc pad_toward {iterm cell name miss_script limit} {
+  set pads 0
+  while {$pads < $limit} {
+    set miss [uplevel #0 [list apply $miss_script $iterm]]
+    if {abs($miss) < 0.03 || $miss > 0} break
+    pad_pin $iterm $cell $name
+    set padded [uplevel #0 [list apply $miss_script $iterm]]
+    if {abs($padded) >= abs($miss)} {
+      unpad_pin $iterm
+      break
+    }
+    incr pads
+  }
+  return $pads
+}
+
+proc align_routed_clocks {} {
+  global level slice_names slice_flop_latency slice_clock_bias slice_clock_pad macro_clock_pad macro_clock_lead \
+    sram_masters routed_flop_mean
+  if {$level ne "frydek_stm"} {
+    return 0
+  }
+  set block [ord::get_db_block]
+  set routed_flop_mean [top_flop_mean]
+  set count 0
+  foreach name $slice_names {
+    set pin [[$block findInst $name] findITerm clk]
+    set pads [pad_toward $pin $slice_clock_pad slice_clock_pad \
+      {{iterm} { expr {[rise_arrival [pin_name $iterm]] + $::slice_flop_latency + $::slice_clock_bias
+                      - $::routed_flop_mean} }} 12]
+    incr count $pads
+    puts [format "routed clocks: %s flops %.3f ns from the top's mean, %d more pads" $name \
+      [expr {[rise_arrival [pin_name $pin]] + $slice_flop_latency + $slice_clock_bias - $routed_flop_mean}] $pads]
+  }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $sram_masters} continue
+    set macro_pin [$inst findITerm A_CLK]
+    set gate_pin [[[net_driver [$macro_pin getNet]] getInst] findITerm CLK]
+    set ::routed_macro_pin $macro_pin
+    set pads [pad_toward $gate_pin $macro_clock_pad macro_clock_pad \
+      {{iterm} { expr {[rise_arrival [pin_name $::routed_macro_pin]] - $::routed_flop_mean + $::macro_clock_lead + 0.05} }} 4]
+    incr count $pads
+    puts [format "routed clocks: %s leads the top's flops by %.3f ns, %d more pads" [$inst getName] \
+      [expr {$routed_flop_mean - [rise_arrival [pin_name $macro_pin]]}] $pads]
+  }
+  return $count
+}
+
 # ---------------------------------------------------------------- rounds
 # A round repairs on extracted wires, legalizes, and routes again only the
 # nets whose cells were added, resized or moved. The others keep their
@@ -135,6 +206,9 @@ while {($clock_fixes > 0 || [needs_repair $faults]) && $rounds < $eco_rounds} {
   set clock_fixes 0
   remove_fillers
   global_route -start_incremental
+  if {$rounds == 1} {
+    incr clock_fixes [align_routed_clocks]
+  }
   if {![info exists eco_setup_rounds] || $rounds <= $eco_setup_rounds} {
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100

@@ -102,6 +102,13 @@ set root_pad_limit    40
 # Each slice's clock pin is padded with these, until the slice's flops
 # meet the mean arrival at the top's flops.
 set slice_clock_pad   sg13g2_buf_8
+# The ECO aligns the slices' clock pins to the top's flops once more on
+# the extracted layout, and adds this much to the mean flop latency of the
+# slice's timing view: timed flat over both levels, the copies' flops
+# arrived 0.078 to 0.086 ns (at the flow's derates) later than the view's
+# latency and the top's extracted pin arrival add up to.
+set slice_clock_bias  0.08
+
 set hold_margin      0.1
 
 # ---------------------------------------------------------------- routing

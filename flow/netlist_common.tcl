@@ -71,3 +71,28 @@ proc remove_dead {net} {
 proc new_net {name} {
   odb::dbNet_create [ord::get_db_block] $name
 }
+
+# ---------------------------------------------------------------- clock pads
+# The late rising arrival at a pin, by name
+proc rise_arrival {pin} {
+  get_property [get_pins $pin] arrival_max_rise
+}
+
+# A buffer in front of one clock pin, and its removal
+proc pad_pin {iterm cell name} {
+  set box [$iterm getBBox]
+  set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  insert_buffer -buffer_cell $cell -load_pins [list [pin_name $iterm]] -location [list $x $y] \
+    -buffer_name $name -net_name $name
+}
+
+proc unpad_pin {iterm} {
+  set pad [[net_driver [$iterm getNet]] getInst]
+  set pad_net [$iterm getNet]
+  set tree_net [[$pad findITerm A] getNet]
+  $iterm disconnect
+  $iterm connect $tree_net
+  odb::dbInst_destroy $pad
+  odb::dbNet_destroy $pad_net
+}
