@@ -15,8 +15,26 @@ if {$level eq "frydek_stm"} {
 }
 
 # ---------------------------------------------------------------- state
+# With eco_setup_func_mode set, setup is judged and repaired with test_mode
+# and scan_en held at 0, as sign-off's func mode times it, and hold with
+# both free, so that shift paths keep their hold repair.
+proc func_mode {on} {
+  global eco_setup_func_mode
+  if {![info exists eco_setup_func_mode] || !$eco_setup_func_mode} return
+  foreach port {test_mode scan_en} {
+    if {$on} {
+      set_case_analysis 0 [get_ports $port]
+    } else {
+      unset_case_analysis [get_ports $port]
+    }
+  }
+}
+
 proc layout_faults {} {
-  list [sta::worst_slack -max] [sta::worst_slack -min] \
+  func_mode 1
+  set setup [sta::worst_slack -max]
+  func_mode 0
+  list $setup [sta::worst_slack -min] \
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
     [sta::max_fanout_violation_count]
 }
@@ -209,6 +227,7 @@ while {($clock_fixes > 0 || [needs_repair $faults]) && $rounds < $eco_rounds} {
   if {$rounds == 1} {
     incr clock_fixes [align_routed_clocks]
   }
+  func_mode 1
   if {![info exists eco_setup_rounds] || $rounds <= $eco_setup_rounds} {
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100
@@ -216,6 +235,7 @@ while {($clock_fixes > 0 || [needs_repair $faults]) && $rounds < $eco_rounds} {
     repair_design -slew_margin $eco_late_slew_margin -cap_margin $eco_late_slew_margin
     repair_timing -setup -setup_margin 0 -repair_tns 0
   }
+  func_mode 0
   repair_timing -hold -hold_margin $hold_margin
   detailed_placement
 

@@ -142,3 +142,11 @@ set eco_rounds        6
 # small margin of their limits, which touches far fewer nets.
 set eco_setup_rounds     1
 set eco_late_slew_margin 10
+
+# Setup is judged and repaired in the ECO with test_mode and scan_en held at
+# 0, as sign-off's func mode times it. Left free, the reset's test bypass to
+# the slices, which func does not time (review K9), stays the worst path
+# that no repair can mend, and the later rounds, which repair only the
+# worst path, left a path of the coarse matcher 0.024 ns short at the route
+# check (run full-6, release-3).
+set eco_setup_func_mode  1
