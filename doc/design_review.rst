@@ -420,12 +420,17 @@ or test that shows it, and the figures are those of that run.
        (u_coarse_matcher.feed_right_stack[1]) read +0.155 ns against
        +0.200 ns.
      - minor
-     - None in the design. The measured cause is recorded; the flow's
-       slack on the clock's own path group is the figure to compare with
-       sign-off. The bypass path is real in shift, where sign-off times
-       it.
+     - None in the design; the bypass path is real in shift, where
+       sign-off times it. The top's ECO judges and repairs setup with
+       test_mode and scan_en held at 0, as sign-off's func mode does, and
+       hold with both free: left free, the bypass stayed the worst path
+       and the ECO's later rounds, which repair only the worst path, left
+       a coarse matcher path 0.024 ns short at the route check of
+       release-3.
      - final slack reports of the top's flow and sign-off's func mode at
-       the slow corner, runs full-5g and full-5h
+       the slow corner, runs full-5g and full-5h; the route check of
+       release-3 (-0.024 ns) and of the rebuilt top of run full-6 with
+       the change (+0.105 ns, the flow's own figure)
    * - K10
      - Once the slice's own sign-off run lay under the project's root, the
        top's power check counted each slice with that run's 84.49 mW in
@@ -442,6 +447,27 @@ or test that shows it, and the figures are those of that run.
        mended solve on the same layouts (16.24 mV, 15.41 mV); the solve
        fails on a report whose note gives another slice power and on one
        without the note
+   * - K11
+     - Over both levels, the top's flops arrived 0.268 ns after the
+       slices' (flat clock check of the release-2 layouts): the tree stage
+       matched them on estimated wires, and routing made the top's own
+       tree later. Flat hold at the fast corner was met by 0.014 ns only,
+       from scan_in[18] into a slice. Each level's own flops spread
+       further (the top's over 0.652 ns, each slice's over 0.586 ns),
+       from detours of the nets between tree buffers that the global
+       router already takes.
+     - major
+     - The top's ECO pads each slice's clock pin once more on the
+       extracted layout until the slice's flops meet the top's, with 0.08
+       ns added to the latency of the slice's timing view as the flat
+       timing measured it, and pads a macro's clock gate whose lead grew
+       past the setting. Skew 0.956 ns and spread 0.657 ns still miss 0.8
+       and 0.25 ns. Delay pads in the slice's tree on the routed layout
+       and at the global route, and the router's own tree repair, were
+       tried and not taken (run full-6, section 3).
+     - flat clock check and flat timing of release-3b: top less slices
+       0.016 ns (0.268 in release-2), spread 0.657 ns (0.962), skew 0.956
+       ns (1.070), flat hold +0.100 ns (+0.014)
 
 6 Tests
 =======

@@ -312,6 +312,61 @@ that decided something is linked in the last column.
      - 0
      - 1,434,030
      - release
+   * - full-6
+     - stm_slice
+     - 3
+     - ECO (rebuild)
+     - +0.406
+     - 0
+     - +0.131
+     - 694
+     - 0
+     - -
+     - full_6
+   * - full-6
+     - frydek_stm
+     - 3
+     - ECO (rebuild)
+     - -0.115
+     - -0.115
+     - +0.127
+     - 672
+     - 0
+     - -
+     - full_6
+   * - release-3
+     - stm_slice
+     - 3
+     - signed off
+     - +0.459
+     - 0
+     - +0.128
+     - 694
+     - 0
+     - 1,648,890
+     - release, full_6
+   * - release-3
+     - frydek_stm
+     - 3
+     - signed off
+     - +0.026
+     - 0
+     - +0.120
+     - 672
+     - 0
+     - 1,434,800
+     - release, full_6
+   * - release-3b
+     - frydek_stm
+     - 3
+     - signed off
+     - +0.152
+     - 0
+     - +0.126
+     - 672
+     - 0
+     - 1,435,800
+     - release, full_6
 
 Hold is before the clock tree and is repaired after it, except in the
 signed-off rows of runs full-1 to full-5 and the release runs, whose slack is sign-off's (func

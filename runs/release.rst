@@ -34,6 +34,18 @@ folder, as a new user would start it. Every tool runs at four threads
        and the top with 30. Every own check passed but the clock check,
        so ``make signoff`` ended with ``release: 10 passed, 1 failed``
        (failed steps: clock-check), after writing every hand-off view.
+   * - release-3
+     - 99e3e37
+     - Both levels signed off (SIGNOFF PASS). The top's route check failed
+       (setup -0.024 ns on a coarse matcher path) and the clock check
+       failed: ``release: 9 passed, 2 failed`` (run full-6, section 5).
+   * - release-3b
+     - 2c094a6
+     - The top's steps of the release again in the clone of release-3,
+       over release-3's slice: the top signed off (SIGNOFF PASS, setup
+       +0.152 ns), every own check passed but the clock check (skew
+       0.956 ns, spread 0.657 ns), and the hand-off views were written:
+       ``release: 9 passed, 1 failed`` (run full-6, section 5).
 
 Commit b5c3e1d took the three rows out of the pending list, and commit
 a159e38 mended the combined IR solve's reading of the top's power.
