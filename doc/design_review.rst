@@ -103,8 +103,8 @@ those of the block specification unless the block interface is named.
        map in mid-frame. With A_BIST_CLK on a net of its own the BIST read
        would have been untimed.
      - serious
-     - A start is taken only while no pass runs, both inputs are held off and
-       every pipeline is empty, and is otherwise refused with
+     - A start is taken only while no pass runs and every pipeline is
+       empty, and is otherwise refused with
        MBIST_STATUS.REFUSED (6). The wrapper holds A_MEN and A_BIST_MEN low
        for one cycle on each side of an A_BIST_EN change, and A_CLK and
        A_BIST_CLK are one gated net (5).
@@ -267,10 +267,13 @@ and S2 are in the top grid of the layout.
 4 Change after the RTL freeze
 =============================
 
-One change reached the architecture after the freeze: each slice takes the
+Two changes reached the RTL after the freeze. Each slice takes the
 synchronized rst_n through a register of its own (4.2), because the
 synchronizer's net across the die missed setup into a slice's rst_n in
-run full-2. The case below was worked through it.
+run full-2. The top's crossings of the BIST status word and of the
+register bridge's data were mended, because each could deliver a word
+that the sending side never held. The cases below were worked through
+them.
 
 .. list-table::
    :header-rows: 1
@@ -291,6 +294,25 @@ run full-2. The case below was worked through it.
        test_mode the slices take rst_n directly, as the synchronizers do.
      - resets (every reset alone with an access in the first cycle after
        it), workload, netlist scan shift of all 20 chains
+   * - C2
+     - MBIST_STATUS crossed into tck through one synchronizer a bit, while
+       BUSY, DONE and PASS change in one clk cycle, so a capture could show
+       BUSY 0, DONE 1 and PASS 0 at the end of a passing run. The bridge's
+       port flops and read data were cleared directly by a reset that
+       reaches their qualifier two gates and a flop later, so a late
+       request could execute a cleared access (a window write turned into a
+       read of ID or a write of CTRL) and a late acknowledge could carry a
+       cleared word.
+     - serious
+     - The status crosses as one word under a request and acknowledge
+       handshake from the TAP (interface 4). The bridge's access and
+       read-data flops take no reset, and the port flops load only when a
+       request first shows, so a late qualifier captures the access
+       requested or the word read (interface 3).
+     - crossing_port_reset, crossing_core_reset, crossing_status (``make
+       crossings``: each reset's qualifier one clock edge late, the status
+       bits skewed by up to one clk period), resets, tap, sign-off
+       crossings
 
 5 Findings of the closing runs
 ==============================

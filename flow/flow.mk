@@ -14,6 +14,10 @@ RTL_PACKAGE := rtl/stm_pkg.sv
 RTL_FILES   ?= $(RTL_PACKAGE) $(filter-out $(RTL_PACKAGE),$(sort $(wildcard rtl/*.sv)))
 export RTL_FILES
 
+# The slice is synthesized from the files that the slice's design file
+# lists, so that a change to the top's own RTL redoes none of its stages.
+SLICE_RTL_FILES := $(shell awk '/"files"/ {n++} n == 1 && /rtl\// {gsub(/[",[:space:]]/, ""); print} /\]/ && n == 1 {n++}' designs/stm_slice.json)
+
 # Each run leaves its wall time and peak memory beside its log.
 MEASURE      = /usr/bin/time -f "%e s %M kB" -o
 VIEWER      ?= openroad -no_splash -exit
@@ -38,9 +42,9 @@ $(STAMPS)/%.sha256: FORCE
 FORCE:
 
 # ---------------------------------------------------------------- synthesis
-$(SLICE_OUT)/synth/stm_slice.v: $(call stamp,$(RTL_FILES) tools/synth.tcl constraints/stm_slice.sdc)
+$(SLICE_OUT)/synth/stm_slice.v: $(call stamp,$(SLICE_RTL_FILES) tools/synth.tcl constraints/stm_slice.sdc)
 	mkdir -p $(@D)
-	$(MEASURE) $(@D)/synth.time $(SYNTH_RUN) stm_slice $(@D) > $(@D)/synth.log 2>&1
+	RTL_FILES="$(SLICE_RTL_FILES)" $(MEASURE) $(@D)/synth.time $(SYNTH_RUN) stm_slice $(@D) > $(@D)/synth.log 2>&1
 
 $(TOP_OUT)/synth/frydek_stm.v: $(call stamp,$(RTL_FILES) tools/synth.tcl constraints/frydek_stm.sdc)
 	mkdir -p $(@D)

@@ -72,7 +72,7 @@ set scan_row   37.8
 
 # No chain ends on a synchronizer stage, a register that a crossing starts
 # from, or a slice's reset register.
-set scan_end_exclude {*.stage1* *.stage2* u_regs.*_level* u_regs.bist_status* u_regs.access_rdata* slice_rst_q*}
+set scan_end_exclude {*.stage1* *.stage2* u_regs.*_level* u_regs.bist_status* u_regs.status_given* u_tap.status_want* u_regs.access_rdata* slice_rst_q*}
 
 # ---------------------------------------------------------------- placement
 # Below 0.5 the bands' wires grow faster than the crowding falls. At 0.6

@@ -165,6 +165,8 @@ module frydek_stm (
   logic         cmap_bist_fail;
   logic         tap_bist_start;
   logic [10:0]  bist_status;
+  logic         status_want;
+  logic         status_given;
 
   // ---------------------------------------------------------------- input
   stm_input u_input (
@@ -474,6 +476,8 @@ module frydek_stm (
     .win_ack        (win_ack),
     .win_rdata      (win_rdata),
     .tap_bist_start (tap_bist_start),
+    .status_want    (status_want),
+    .status_given   (status_given),
     .bist_status    (bist_status),
     .bist_start     (bist_start),
     .bist_done      ({cmap_bist_done, pyramid_bist_done, slice_bist_done}),
@@ -488,6 +492,8 @@ module frydek_stm (
     .tdi              (tdi),
     .tdo              (tdo),
     .bist_start_level (tap_bist_start),
+    .status_want      (status_want),
+    .status_given     (status_given),
     .bist_status      (bist_status)
   );
 

@@ -50,8 +50,11 @@ module stm_regs (
   input  logic        win_ack,
   input  logic [31:0] win_rdata,
 
-  // BIST: tap_bist_start from tck, bist_status to tck
+  // BIST: tap_bist_start from tck, bist_status to tck under the
+  // status_want / status_given handshake
   input  logic        tap_bist_start,
+  input  logic        status_want,
+  output logic        status_given,
   output logic [10:0] bist_status,
   output logic        bist_start,
   input  logic [6:0]  bist_done,
@@ -89,6 +92,10 @@ module stm_regs (
   assign bridge_reg_rst_n = reg_rst_n && core_reset_seen_n;
 
   // ---------------------------------------------------------------- port flops
+  // The access's own flops take no reset and load only on the cycle in which
+  // a request first shows, so they hold the requested access until the next
+  // one, across reg_rst_n too: the core half, whose request level clears some
+  // gates after the port reset, can capture only the access requested.
   logic        port_req;
   logic        port_we;
   logic [13:0] port_word;
@@ -96,12 +103,14 @@ module stm_regs (
 
   always_ff @(posedge reg_clk or negedge reg_rst_n) begin
     if (!reg_rst_n) begin
-      port_req   <= 1'b0;
-      port_we    <= 1'b0;
-      port_word  <= 14'b0;
-      port_wdata <= 32'b0;
+      port_req <= 1'b0;
     end else begin
-      port_req   <= reg_req;
+      port_req <= reg_req;
+    end
+  end
+
+  always_ff @(posedge reg_clk) begin
+    if (reg_req && !port_req) begin
       port_we    <= reg_we;
       port_word  <= reg_addr[15:2];
       port_wdata <= reg_wdata;
@@ -257,7 +266,6 @@ module stm_regs (
       access_we    <= 1'b0;
       access_word  <= 14'b0;
       access_wdata <= 32'b0;
-      access_rdata <= 32'b0;
       win_req      <= 1'b0;
     end else begin
       win_req <= 1'b0;
@@ -275,13 +283,11 @@ module stm_regs (
             win_req      <= 1'b1;
             access_state <= ACCESS_WINDOW;
           end else begin
-            access_rdata <= register_rdata;
             access_state <= ACCESS_IDLE;
           end
         end
         ACCESS_WINDOW : begin
           if (win_ack) begin
-            access_rdata <= win_rdata;
             access_state <= ACCESS_IDLE;
           end
         end
@@ -289,6 +295,17 @@ module stm_regs (
           access_state <= ACCESS_IDLE;
         end
       endcase
+    end
+  end
+
+  // Read data takes no reset: rst_n clears the acknowledge half's levels
+  // some gates after the core reset, and a reg_clk edge in between must load
+  // the word read, not a cleared one
+  always_ff @(posedge clk) begin
+    if (access_state == ACCESS_DECODE && !access_window) begin
+      access_rdata <= register_rdata;
+    end else if (access_state == ACCESS_WINDOW && win_ack) begin
+      access_rdata <= win_rdata;
     end
   end
 
@@ -559,11 +576,36 @@ module stm_regs (
   end
 
   // ---------------------------------------------------------------- BIST status
+  // The TAP asks for a word by toggling status_want. Once the toggle is seen
+  // here, bist_status loads the status and status_given answers with the
+  // same value; the TAP copies bist_status only after it has seen the answer,
+  // and asks again only after that copy, so the word never changes while it
+  // crosses. bist_status takes no reset, so a reset here, which clears
+  // status_given at once, never changes a word that the TAP may be copying.
+  // After reset the answer waits until the synchronizer holds the TAP's level.
+  logic [10:0] bist_status_now;
+  logic        status_want_seen;
+
+  assign bist_status_now = {bist_fail_q, bist_passed, bist_refused, bist_ended, bist_busy};
+
+  stm_sync u_status_want_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (status_want),
+    .q     (status_want_seen)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      bist_status <= 11'b0;
-    end else begin
-      bist_status <= {bist_fail_q, bist_passed, bist_refused, bist_ended, bist_busy};
+      status_given <= 1'b0;
+    end else if (start_primed && status_want_seen != status_given) begin
+      status_given <= status_want_seen;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start_primed && status_want_seen != status_given) begin
+      bist_status <= bist_status_now;
     end
   end
 

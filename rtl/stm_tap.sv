@@ -8,8 +8,11 @@ module stm_tap (
   input  logic        tdi,
   output logic        tdo,
 
-  // BIST control, bist_status from clk
+  // BIST control; bist_status from clk under the status_want /
+  // status_given handshake
   output logic        bist_start_level,
+  output logic        status_want,
+  input  logic        status_given,
   input  logic [10:0] bist_status
 );
 
@@ -101,17 +104,40 @@ module stm_tap (
   end
 
   // ---------------------------------------------------------------- status crossing
-  // Quasi-static bits: they change only when a run starts or ends
+  // A toggle handshake hands the whole word across: status_want asks, the
+  // core loads bist_status and answers on status_given, and status_seen
+  // copies the word once the answer is seen. The word was loaded before the
+  // answer left the core and stays until the next request, so every copy is
+  // a word that the core held. After trst_n the first request waits until the
+  // answer's synchronizer holds the core's level.
   logic [10:0] status_seen;
+  logic        status_given_seen;
+  logic [1:0]  status_prime;
+  logic        status_asked;
 
-  stm_sync #(
-    .WIDTH (11)
-  ) u_status_sync (
+  stm_sync u_status_given_sync (
     .clk   (tck),
     .rst_n (trst_n),
-    .d     (bist_status),
-    .q     (status_seen)
+    .d     (status_given),
+    .q     (status_given_seen)
   );
+
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      status_prime <= 2'd0;
+      status_want  <= 1'b0;
+      status_asked <= 1'b0;
+      status_seen  <= 11'b0;
+    end else if (status_prime != 2'd3) begin
+      status_prime <= status_prime + 2'd1;
+    end else if (!status_asked) begin
+      status_want  <= !status_given_seen;
+      status_asked <= 1'b1;
+    end else if (status_given_seen == status_want) begin
+      status_seen  <= bist_status;
+      status_asked <= 1'b0;
+    end
+  end
 
   // ---------------------------------------------------------------- data registers
   // One shift register serves every data register, tdi enters at its length

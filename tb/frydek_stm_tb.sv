@@ -167,11 +167,30 @@ module frydek_stm_tb;
     end
   end
 
+  // A hold stretches the next low phase of TCK by tck_hold_ns, as a TAP
+  // controller that stops its clock does. tck_next_fall is the first falling
+  // edge whose low phase a hold set now still stretches.
+  realtime tck_hold_ns   = 0.0;
+  realtime tck_next_rise = 27.7;
+  realtime tck_next_fall = 52.7;
+
   initial begin
+    realtime hold;
     #2.7;
     forever begin
       #25.0;
-      tck = !tck;
+      tck           = 1'b1;
+      tck_next_rise = $realtime + 50.0;
+      tck_next_fall = $realtime + 25.0;
+      #25.0;
+      tck           = 1'b0;
+      hold          = tck_hold_ns;
+      tck_hold_ns   = 0.0;
+      tck_next_rise = $realtime + 25.0 + hold;
+      tck_next_fall = tck_next_rise + 25.0;
+      if (hold > 0.0) begin
+        #(hold);
+      end
     end
   end
 
@@ -255,6 +274,28 @@ module frydek_stm_tb;
     logic [31:0] error;
     string       what;
   } marker_event_t;
+
+`ifdef CROSSING_FORCES
+  // ---------------------------------------------------------------- crossing faults
+  // access the engine may start
+  bit          access_watch;
+  logic        access_expected_we;
+  logic [13:0] access_expected_word;
+  logic [31:0] access_expected_wdata;
+  int          access_expected_starts;
+
+  // held words and TAP copy
+  bit          status_skew_on;
+  bit          status_held [2048];
+  logic [10:0] status_last;
+  logic [10:0] status_arrived;
+  int          status_changes;
+  int          status_lags;
+  int          status_straddles;
+  int          status_copies;
+  realtime     tck_planned_rise;
+  bit          tck_planned_seen;
+`endif
 
   // ================================================================ sequences
   class frydek_stm_bench;
@@ -2006,6 +2047,513 @@ module frydek_stm_tb;
       reg_expect(ADDRESS_ERRORS, 32'h0, '1, "ERRORS at the end of the second marker pass");
     endtask
 
+`ifdef CROSSING_FORCES
+    // ================================================================ crossing faults
+    // Zero-delay simulation changes both halves of a crossing in one time
+    // step, so these tests force nets inside the design to give a crossing
+    // an arrival order that the layout allows. A bench that also runs on
+    // netlists may not reach inside the design, so they build only with
+    // CROSSING_FORCES defined.
+    function real data_fraction();
+      return real'(data_below(1 << 20)) / real'(1 << 20);
+    endfunction
+
+    // ---------------------------------------------------------------- crossing_port_reset
+    task access_started(logic write, logic [13:0] word, logic [31:0] wdata);
+      if (write === access_expected_we && word === access_expected_word
+          && wdata === access_expected_wdata) begin
+        access_expected_starts++;
+        if (access_expected_starts > 1) begin
+          fail($sformatf("the requested write of word %h started %0d times", word,
+                         access_expected_starts));
+        end
+      end else begin
+        fail({$sformatf("an access that was never requested started: %s of word %h, data %h; ",
+                        string'(write ? "write" : "read"), word, wdata),
+              $sformatf("requested: write of word %h, data %h", access_expected_word,
+                        access_expected_wdata)});
+      end
+    endtask
+
+    // reg_rst_n in the clk cycle in which the engine starts a write, while
+    // the port reset reaches the core half's qualifier one clk edge late.
+    // The requester drops its request and changes address and data in the
+    // reset. The engine may run the requested write, and no other access.
+    task port_reset_at_start(logic [15:0] address, logic [31:0] before_value, logic [31:0] data,
+                             string what);
+      logic [31:0] value;
+      realtime     request_time;
+      int          waited   = 0;
+      bit          starting = 1'b0;
+
+      reg_write(address, before_value);
+
+      // requested write
+      access_expected_we     = 1'b1;
+      access_expected_word   = address[15:2];
+      access_expected_wdata  = data;
+      access_expected_starts = 0;
+      access_watch           = 1'b1;
+      @(negedge reg_clk);
+      request_time = $realtime;
+      reg_we       = 1'b1;
+      reg_addr     = address;
+      reg_wdata    = data;
+      reg_req      = 1'b1;
+
+      // clk cycle of the start
+      while (!starting && waited < 2000) begin
+        @(negedge clk);
+        starting = dut.u_regs.access_start === 1'b1;
+        waited++;
+      end
+      if (!starting) begin
+        fail({what, ": the engine never started the write"});
+        reg_req      = 1'b0;
+        access_watch = 1'b0;
+        return;
+      end
+
+      // port reset, late qualifier
+      force dut.u_regs.bridge_core_rst_n = 1'b1;
+      fork
+        register_reset(REGISTER_RESET_NS);
+        begin
+          reg_req   = 1'b0;
+          reg_we    = data_below(2) == 1;
+          reg_addr  = 16'(data_random());
+          reg_wdata = data_random();
+          @(posedge clk);
+          @(negedge clk);
+          release dut.u_regs.bridge_core_rst_n;
+          #0.1;
+          if (dut.u_regs.request_seen !== 1'b0) begin
+            fail({what, ": the core half's request level stayed set after the release"});
+          end
+        end
+      join
+
+      // bridge idle again
+      repeat (40) @(negedge clk);
+      access_watch = 1'b0;
+      if (reg_ack_rise > request_time) begin
+        fail({what, ": reg_ack rose for a request abandoned by reg_rst_n"});
+      end
+      reg_read(address, value);
+      if (value !== before_value && value !== data) begin
+        fail($sformatf("%s: %h reads %h after the abandoned write of %h, before it %h", what,
+                       address, value, data, before_value));
+      end
+      note($sformatf("%s: the engine started the requested write %0d times, %h reads %s", what,
+                     access_expected_starts, address,
+                     string'(value === data ? "the new value" : "the old value")));
+    endtask
+
+    task test_crossing_port_reset();
+      for (int i = 0; i < 2; i++) begin
+        port_reset_at_start(16'h8004, data_random() & 32'h0FFF_FFFF,
+                            data_random() & 32'h0FFF_FFFF,
+                            $sformatf("reg_rst_n at the start of window write %0d", i));
+        port_reset_at_start(ADDRESS_ROWS, 32'd8, 32'(4 * (2 + data_below(100))),
+                            $sformatf("reg_rst_n at the start of ROWS write %0d", i));
+      end
+    endtask
+
+    // ---------------------------------------------------------------- crossing_core_reset
+    // rst_n in the reg_clk period at whose end reg_ack rises for a read,
+    // while the core reset reaches the port half's qualifier one reg_clk
+    // edge late. The acknowledge then carries the word read before the
+    // reset, or comes after the release with the word read then.
+    task core_reset_at_answer(logic [15:0] address, logic [31:0] before_value,
+                              logic [31:0] after_value, string what);
+      logic [31:0] value;
+      realtime     ack_time;
+      realtime     reset_time;
+      int          waited    = 0;
+      bit          answering = 1'b0;
+      bit          acked     = 1'b0;
+
+      @(negedge reg_clk);
+      reg_we    = 1'b0;
+      reg_addr  = address;
+      reg_wdata = 32'h0;
+      reg_req   = 1'b1;
+
+      // period before the acknowledge
+      while (!answering && waited < 2000) begin
+        @(negedge reg_clk);
+        answering = dut.u_regs.request_answered === 1'b1;
+        waited++;
+      end
+      if (!answering) begin
+        fail({what, ": the read was never answered"});
+        reg_req = 1'b0;
+        return;
+      end
+
+      // core reset, late qualifier
+      reset_time = $realtime;
+      force dut.u_regs.bridge_reg_rst_n = 1'b1;
+      fork
+        core_reset(CORE_RESET_NS);
+        begin
+          @(posedge reg_clk);
+          @(negedge reg_clk);
+          release dut.u_regs.bridge_reg_rst_n;
+          #0.1;
+          if (dut.u_regs.acknowledge_seen !== 1'b0) begin
+            fail({what, ": the port half's acknowledge level stayed set after the release"});
+          end
+        end
+        begin
+          int cycles = 0;
+          while (!acked && cycles < 5000) begin
+            @(negedge reg_clk);
+            if (reg_ack === 1'b1) begin
+              acked    = 1'b1;
+              value    = reg_rdata;
+              ack_time = reg_ack_rise;
+            end
+            cycles++;
+          end
+          reg_req = 1'b0;
+        end
+      join
+
+      // requester done
+      waited = 0;
+      while (reg_ack !== 1'b0 && waited < 5000) begin
+        @(negedge reg_clk);
+        waited++;
+      end
+      if (!acked) begin
+        fail({what, ": the read was never acknowledged"});
+      end else if (value !== before_value && value !== after_value) begin
+        fail($sformatf("%s: reg_ack rose with %h, expected %h read before rst_n or %h after it",
+                       what, value, before_value, after_value));
+      end else begin
+        note($sformatf("%s: acknowledged %s with %h", what,
+                       string'(ack_time < reset_time + CORE_RESET_NS ? "across the reset"
+                                                                    : "after the release"),
+                       value));
+      end
+    endtask
+
+    task test_crossing_core_reset();
+      logic [31:0] rows;
+      for (int i = 0; i < 2; i++) begin
+        core_reset_at_answer(ADDRESS_ID, BLOCK_ID, BLOCK_ID,
+                             $sformatf("rst_n at the answer of ID read %0d", i));
+        rows = 32'(4 * (2 + data_below(100)));
+        reg_write(ADDRESS_ROWS, rows);
+        core_reset_at_answer(ADDRESS_ROWS, rows, 32'd480,
+                             $sformatf("rst_n at the answer of ROWS read %0d", i));
+        reg_expect(ADDRESS_ROWS, 32'd480, '1, "ROWS after rst_n");
+      end
+    endtask
+
+    // ---------------------------------------------------------------- crossing_status
+    // TAP's status input forced
+    task status_skew_begin();
+      foreach (status_held[i]) begin
+        status_held[i] = 1'b0;
+      end
+      status_held[0]   = 1'b1;
+      status_last      = dut.u_regs.bist_status;
+      if (!$isunknown(status_last)) begin
+        status_held[status_last] = 1'b1;
+      end
+      status_arrived   = status_last;
+      status_changes   = 0;
+      status_lags      = 0;
+      status_straddles = 0;
+      status_copies    = 0;
+      force dut.u_tap.bist_status = status_arrived;
+      status_skew_on   = 1'b1;
+    endtask
+
+    task status_skew_end();
+      status_skew_on = 1'b0;
+      release dut.u_tap.bist_status;
+    endtask
+
+    task status_arrive(int index, logic value, realtime delay);
+      fork
+        begin
+          #(delay);
+          status_arrived[index] = value;
+        end
+      join_none
+    endtask
+
+    // TAP input lags, then settles
+    task status_follow(int change, logic [10:0] word);
+      fork
+        begin
+          #0.05;
+          if (dut.u_tap.bist_status !== dut.u_regs.bist_status) begin
+            status_lags++;
+          end
+          #(clk_period_ns - 0.05);
+          if (status_skew_on && change == status_changes && dut.u_tap.bist_status !== word) begin
+            fail($sformatf("the TAP's status input %h never reached the core's word %h",
+                           dut.u_tap.bist_status, word));
+          end
+        end
+      join_none
+    endtask
+
+    // Each changed bit reaches the TAP with its own delay, up to one clk
+    // period. When a TCK rising edge falls inside that period and two or
+    // more bits changed, half of them, rounded up, arrive before the edge
+    // and the others after it, in a random order.
+    task status_changed(logic [10:0] word);
+      int      changed [$];
+      realtime delays [11];
+      int      early;
+      int      change = ++status_changes;
+      int      ahead  = 0;
+      int      behind = 0;
+      realtime most   = clk_period_ns - 0.1;
+      realtime gap;
+      bit      split;
+
+      // changed bits, shuffled
+      for (int b = 0; b < 11; b++) begin
+        if (word[b] !== status_last[b]) begin
+          changed.push_back(b);
+        end
+      end
+      for (int i = changed.size() - 1; i > 0; i--) begin
+        int j     = data_below(i + 1);
+        int swap  = changed[i];
+        changed[i] = changed[j];
+        changed[j] = swap;
+      end
+
+      // next TCK rising edge
+      gap   = tck ? 1.0e9 : tck_next_rise - $realtime;
+      split = changed.size() >= 2 && gap > 0.3 && gap < most - 0.2;
+      early = (changed.size() + 1) / 2;
+
+      // delays off TCK edges
+      foreach (changed[i]) begin
+        if (split && i < early) begin
+          delays[i] = 0.1 + (gap - 0.3) * data_fraction();
+        end else if (split) begin
+          delays[i] = gap + 0.2 + (most - gap - 0.2) * data_fraction();
+        end else begin
+          delays[i] = 0.1 + (most - 0.1) * data_fraction();
+          if (delays[i] > gap - 0.1 && delays[i] < gap + 0.1) begin
+            delays[i] = gap > 0.2 ? gap - 0.1 : gap + 0.1;
+          end
+        end
+        ahead  += int'(delays[i] < gap);
+        behind += int'(delays[i] > gap);
+      end
+      if (ahead > 0 && behind > 0) begin
+        status_straddles++;
+      end
+
+      // arrivals
+      foreach (changed[i]) begin
+        status_arrive(changed[i], word[changed[i]], delays[i]);
+      end
+      status_last = word;
+      status_follow(change, word);
+    endtask
+
+    task status_check(logic [10:0] word, string where);
+      if ($isunknown(word)) begin
+        fail($sformatf("%s %h at the TAP has unknown bits", where, word));
+      end else if (!status_held[word]) begin
+        fail($sformatf("%s %h at the TAP, a word that the core's status never held", where,
+                       word));
+      end
+    endtask
+
+    task status_read_check(logic [15:0] status, string what);
+      if (status[15:11] !== 5'h0) begin
+        fail($sformatf("%s: MBIST_STATUS %h has bits above 10", what, status));
+      end
+      status_check(status[10:0], {what, ": MBIST_STATUS"});
+    endtask
+
+    // A TCK rising edge at target, moved by at most 1 ps onto an odd
+    // picosecond. At their nominal periods the edges of clk and reg_clk fall
+    // on even picoseconds, so no TCK edge then meets one of theirs.
+    task tck_rise_at(realtime target);
+      longint rise  = longint'(target * 1000.0);
+      longint first = longint'((tck_next_fall + 25.0) * 1000.0);
+      if (rise % 2 == 0) begin
+        rise++;
+      end
+      if (rise < first) begin
+        fail($sformatf("TCK rising edge asked for %0.3f ns, before the next one that can move",
+                       target));
+        return;
+      end
+      tck_planned_rise = real'(rise) / 1000.0;
+      tck_planned_seen = 1'b0;
+      tck_hold_ns      = real'((rise - first) % 50000) / 1000.0;
+    endtask
+
+    // BUSY's rise and fall in the core, in clk cycles. Once the first run
+    // has given the run's length, a TCK rising edge is placed 1 to 6.8 ns
+    // after the clk edge that lies offset cycles after BUSY's fall.
+    task status_place_edge(int offset, inout longint run_cycles, input string what);
+      longint  rise_cycle;
+      longint  fall_cycle;
+      realtime edge_time;
+      realtime period;
+      bit      placed = 1'b0;
+      int      waited = 0;
+
+      // BUSY rises
+      while (dut.u_regs.bist_busy !== 1'b1 && waited < 2000) begin
+        @(negedge clk);
+        waited++;
+      end
+      if (dut.u_regs.bist_busy !== 1'b1) begin
+        fail({what, ": BUSY never rose in the core"});
+        return;
+      end
+      rise_cycle = clk_cycle;
+
+      // TCK edge before the fall
+      if (run_cycles > 0) begin
+        while (clk_cycle < rise_cycle + run_cycles - 24) begin
+          @(negedge clk);
+        end
+        edge_time = $realtime;
+        @(negedge clk);
+        period    = $realtime - edge_time;
+        edge_time = $realtime - period / 2.0
+                  + real'(rise_cycle + run_cycles + offset - clk_cycle) * period;
+        tck_rise_at(edge_time + 1.0 + (clk_period_ns - 2.0) * data_fraction());
+        placed = 1'b1;
+      end
+
+      // BUSY falls
+      waited = 0;
+      while (dut.u_regs.bist_busy !== 1'b0 && waited < 20000) begin
+        @(negedge clk);
+        waited++;
+      end
+      fall_cycle = clk_cycle;
+      if (dut.u_regs.bist_busy !== 1'b0) begin
+        fail({what, ": BUSY never fell in the core"});
+      end else if (run_cycles == 0) begin
+        run_cycles = fall_cycle - rise_cycle;
+      end else if (fall_cycle - rise_cycle != run_cycles) begin
+        fail($sformatf("%s: BUSY lasted %0d clk cycles, %0d in the first run: TCK edge misplaced",
+                       what, fall_cycle - rise_cycle, run_cycles));
+      end
+
+      // planned edge seen
+      if (placed) begin
+        while ($realtime < tck_planned_rise + 1.0) begin
+          @(negedge clk);
+        end
+        if (!tck_planned_seen) begin
+          fail($sformatf("%s: no TCK rising edge at %0.3f ns", what, tck_planned_rise));
+        end
+      end
+    endtask
+
+    // accepted run, polled
+    task status_run(int offset, bit refuse, inout longint run_cycles, input string what);
+      logic [31:0] value;
+      logic [10:0] expected = refuse ? 11'h00E : 11'h00A;
+      realtime     deadline;
+      bit          polling  = 1'b1;
+      bit          refused  = 1'b0;
+
+      mbist_start_level(1'b0);
+      mbist_start_level(1'b1);
+      deadline = $realtime + BIST_RUN_CYCLES * clk_period_ns + 20000.0;
+      fork
+        status_place_edge(offset, run_cycles, what);
+        begin
+          tap_instruction(IR_MBIST_STATUS);
+          while (polling) begin
+            tap_dr(16, 32'h0, value);
+            status_read_check(value[15:0], what);
+            if (value[MBIST_DONE] === 1'b1 && value[MBIST_BUSY] === 1'b0) begin
+              polling = 1'b0;
+              if (value[10:0] !== expected) begin
+                fail($sformatf("%s: MBIST_STATUS %h at the end, expected %h", what, value[15:0],
+                               expected));
+              end
+            end else if ($realtime > deadline) begin
+              fail($sformatf("%s: MBIST_STATUS %h, DONE not seen", what, value[15:0]));
+              polling = 1'b0;
+            end else if (refuse && !refused && value[MBIST_BUSY] === 1'b1) begin
+              mbist_start_level(1'b0);
+              mbist_start_level(1'b1);
+              tap_instruction(IR_MBIST_STATUS);
+              refused = 1'b1;
+            end
+          end
+        end
+      join
+    endtask
+
+    // rst_n before a TCK edge
+    task status_clear_by_reset(string what);
+      logic [15:0] status;
+      realtime     gap = 1.0 + (clk_period_ns - 2.0) * data_fraction();
+      longint      start;
+
+      @(negedge tck);
+      start = longint'((tck_next_rise - gap) * 1000.0);
+      if (start % 2 == 0) begin
+        start++;
+      end
+      #(real'(start) / 1000.0 - $realtime);
+      core_reset(CORE_RESET_NS);
+      #2000.0;
+      mbist_status(status);
+      status_read_check(status, what);
+      if (status !== 16'h0000) begin
+        fail($sformatf("%s: MBIST_STATUS %h, expected 0000", what, status));
+      end
+    endtask
+
+    task test_crossing_status();
+      logic [15:0] status;
+      longint      run_cycles = 0;
+
+      // skew on, idle word
+      status_skew_begin();
+      mbist_status(status);
+      status_read_check(status, "idle");
+
+      // measured run, then placed edges
+      status_run(0, 1'b0, run_cycles, "first run");
+      note($sformatf("BUSY lasts %0d clk cycles in the core", run_cycles));
+      status_run(0, 1'b1, run_cycles, "TCK edge on the end's clk edge, refused start");
+      status_run(1, 1'b1, run_cycles, "TCK edge one clk cycle after the end, refused start");
+      status_run(2, 1'b0, run_cycles, "TCK edge two clk cycles after the end");
+      status_clear_by_reset("rst_n on DONE and PASS");
+      status_skew_end();
+
+      // skew in effect
+      if (status_lags == 0) begin
+        fail({"the TAP's status input never lagged the core's word: the force did not act, ",
+              "or it moved the core's word as well"});
+      end
+      if (status_copies == 0) begin
+        fail("status_seen never changed");
+      end
+      note({$sformatf("%0d changes of the core's status word, %0d seen late at the TAP, ",
+                      status_changes, status_lags),
+            $sformatf("%0d with a TCK rising edge between their bits' arrivals, ",
+                      status_straddles),
+            $sformatf("%0d words at status_seen", status_copies)});
+    endtask
+`endif
+
   endclass
 
   frydek_stm_bench bench = new();
@@ -2145,6 +2693,43 @@ module frydek_stm_tb;
     end
   end
 
+`ifdef CROSSING_FORCES
+  // ---------------------------------------------------------------- crossing faults
+  // engine starts
+  logic [1:0] access_state_last = 2'd0;
+
+  always @(negedge clk) begin
+    if (access_watch && access_state_last == 2'd0 && dut.u_regs.access_state != 2'd0) begin
+      bench.access_started(dut.u_regs.access_we, dut.u_regs.access_word, dut.u_regs.access_wdata);
+    end
+    access_state_last = dut.u_regs.access_state;
+  end
+
+  // core and TAP status words
+  always @(dut.u_regs.bist_status) begin
+    if (status_skew_on) begin
+      if (!$isunknown(dut.u_regs.bist_status)) begin
+        status_held[dut.u_regs.bist_status] = 1'b1;
+      end
+      bench.status_changed(dut.u_regs.bist_status);
+    end
+  end
+
+  always @(dut.u_tap.status_seen) begin
+    if (status_skew_on) begin
+      status_copies++;
+      bench.status_check(dut.u_tap.status_seen, "status_seen");
+    end
+  end
+
+  // planned TCK edge
+  always @(posedge tck) begin
+    if ($realtime > tck_planned_rise - 0.0005 && $realtime < tck_planned_rise + 0.0005) begin
+      tck_planned_seen = 1'b1;
+    end
+  end
+`endif
+
   // ================================================================ main
   initial begin
     int seed;
@@ -2210,6 +2795,15 @@ module frydek_stm_tb;
       "tap":          bench.test_tap();
       "resets":       bench.test_resets();
       "markers":      bench.test_markers();
+`ifdef CROSSING_FORCES
+      "crossing_port_reset": bench.test_crossing_port_reset();
+      "crossing_core_reset": bench.test_crossing_core_reset();
+      "crossing_status":     bench.test_crossing_status();
+`else
+      "crossing_port_reset", "crossing_core_reset", "crossing_status":
+        bench.fail({"test ", test_name, " forces nets inside the design and runs only in a ",
+                    "build with CROSSING_FORCES defined"});
+`endif
       default:        bench.fail($sformatf("unknown test %s", test_name));
     endcase
 
