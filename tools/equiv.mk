@@ -67,3 +67,6 @@ equiv-top: $(EQUIV_TOP_NETLIST) tools/equiv/frydek_stm.yaml
 
 # ---------------------------------------------------------------- four-state reset run
 include tools/xprop.mk
+
+# ---------------------------------------------------------------- crossing tests
+include tools/crossings.mk
