@@ -101,13 +101,13 @@ drops reg_req, and the block drops reg_ack. A new request may start only after
 reg_ack is low. Addresses are byte addresses of 32-bit registers, and bits 1:0
 are ignored.
 
-An access to a register is acknowledged about five reg_clk and four clk cycles
-after reg_req rises (about 150 ns at the nominal clocks), and a window access
-takes a few clk cycles more. It is executed in the core domain exactly once,
-except across a reset (block specification, section 4.2). reg_ack stays high
-until reg_req falls, and only reg_rst_n clears it earlier. reg_rdata is
-defined with the reg_ack of a read and holds its value until the next
-acknowledge.
+An access to a register is acknowledged at most five reg_clk and four clk
+cycles after reg_req rises, and a window access at most nine clk cycles later,
+its wait for a busy bank included (131 ns and 202 ns at the nominal clocks).
+It is executed in the core domain exactly once, except across a reset (block
+specification, section 4.2). reg_ack stays high until reg_req falls, and only
+reg_rst_n clears it earlier. reg_rdata is defined with the reg_ack of a read
+and holds its value until the next acknowledge.
 
 The outcome of an access across a reset is given below.
 
@@ -138,7 +138,8 @@ address  name       access reset       function
 ======== ========== ====== =========== =========================================
 0x0000   ID         RO     0x5354_4D01 block identity
 0x0004   CTRL       WO     0           bit 0 PASS1, bit 1 PASS2: write 1 to
-                                       start a pass; reads return 0
+                                       start a pass; bits 31:2 are ignored;
+                                       reads return 0
 0x0008   STATUS     RO     0           see below
 0x000C   ROWS       RW     480         bits 8:0, rows of a frame, a multiple
                                        of 4 from 4 to 480
@@ -158,7 +159,8 @@ ROWS stores any value of bits 8:0 and reads it back as written. The value is
 checked only when a pass starts, and the start copies it into the pass, so a
 write while a pass runs takes effect at the next start. STALLS counts the
 cycles in which the slice had a pixel to match and its lanes were idle for
-want of a stack. An accepted start clears all four, and a read never sees a
+want of a stack. A slice that waits for its next row to arrive from the inputs
+does not count. An accepted start clears all four, and a read never sees a
 carry between the two 16-bit halves half done.
 
 STATUS holds these bits.
@@ -200,7 +202,9 @@ ROWS valid                                      pass set, DONE1, DONE2 and
 PASS1 or PASS2 while a pass or BIST runs        refused, ERRORS.START; a running
                                                 pass goes on
 PASS1 or PASS2 with ROWS invalid                refused, ERRORS.ROWS
-both bits                                       nothing starts, ERRORS.START
+both bits                                       nothing starts, ERRORS.START,
+                                                and ERRORS.ROWS as well with
+                                                ROWS invalid
 a refused start with ROWS invalid as well       both ERRORS bits
 =============================================== ================================
 
@@ -210,6 +214,8 @@ a refused start with ROWS invalid as well       both ERRORS bits
 Addresses 0x8000 to 0xBFFF give software access to the coarse map. Address
 bits 13:12 select the bank, bits 11:3 the word (0 to 479) and bit 2 the half
 (0 for bits 31:0, 1 for bits 63:32). A write replaces only the addressed half.
+Bits 63:60 are stored and read back as written. Pass one writes them 0 and
+pass two ignores them.
 Words 480 to 511 read as 0 and ignore writes. The window shares each bank with
 the slices' fetches and the coarse matcher's writes (section 5).
 
@@ -238,8 +244,8 @@ START crosses into clk through a two-stage synchronizer. A rising edge seen
 there starts a run if the core is idle, and is refused otherwise. For three
 clk cycles after rst_n the edge detector only loads the level, so a START
 that stayed at 1 across rst_n starts nothing. MBIST_STATUS crosses into tck
-through a two-stage synchronizer, and its bits change only when a run starts
-or ends.
+as one word under a request and acknowledge handshake, so every capture is a
+word that the core held, at most 8 tck and 4 clk cycles old.
 
 MBIST_STATUS holds these bits.
 
@@ -255,10 +261,12 @@ bits     name        meaning
 15:11    -           0
 ======== =========== ============================================================
 
-An accepted start clears DONE, REFUSED, PASS and FAIL and sets BUSY. A refused
-start sets REFUSED and changes nothing else, so DONE and PASS of the last run
-stay. rst_n clears every bit and stops a run in progress. trst_n clears none,
-and a run goes on across it.
+An accepted start clears DONE, REFUSED, PASS and FAIL and sets BUSY, and the
+end of the run clears BUSY, sets DONE, and sets PASS if no engine failed. A
+refused start sets REFUSED and changes nothing else, so DONE and PASS of the
+last run stay, and the end of a run keeps REFUSED. A FAIL bit is set during
+the run, when its engine's compare fails. rst_n clears every bit and stops a
+run in progress. trst_n clears none, and a run goes on across it.
 
 5 Shared resources
 ==================

@@ -138,11 +138,12 @@ The 16-bit result is ``{disparity[10:0], confidence[4:0]}``.
 
 Software writes ROWS and then sets CTRL.PASS1 to start pass one. The block
 then takes ROWS rows of 640 pixels of each camera, builds the coarse map of
-ROWS/4 coarse rows and sets STATUS.DONE1. Software then sets CTRL.PASS2, sends
-the same frame again and reads the results from the output stream. Pass two
-ends with the last output beat, which sets STATUS.DONE2. The coarse map can
-also be written through the register window and pass two started without pass
-one.
+ROWS/4 coarse rows and sets STATUS.DONE1 1,313 clk cycles after the last
+input beat, which is always one of the left stream. Software then sets
+CTRL.PASS2, sends the same frame again and reads the results from the output
+stream. Pass two ends with the last output beat, which sets STATUS.DONE2. The
+coarse map can also be written through the register window and pass two
+started without pass one.
 
 A frame has ROWS rows, a multiple of 4 from 4 to 480 (default 480). Every row
 has exactly 640 pixels.
@@ -189,8 +190,8 @@ ahead of need, as soon as the band of the coarse cell is known. Only a step
 whose missing stacks cannot be read in time stalls the slice, and only that
 slice. The first pixel of a row needs 32 stacks: the window loads them while
 the previous row's last pixels are matched, so a row start costs no stall when
-the coarse map is flat. STALLS counts the cycles in which a slice had a pixel
-to match and its lanes were idle for want of a stack, left or right.
+the coarse map is flat. STALLS (block interface, section 3.1) counts these
+stall cycles.
 
 3.5 Coarse-map fetch
 --------------------
@@ -242,6 +243,8 @@ rst_n      Every core register returns to its reset value, a pass in progress
            waiting for its acknowledge is executed again once rst_n has ended
            (a write may have taken effect once before the reset as well). A
            BIST start command that is pending in the TAP crossing is dropped.
+           The coarse map must be written again, or pass one run, before a
+           pass two that follows rst_n.
 reg_rst_n  The bridge is reset in both domains: reg_ack falls, an access in
            progress is abandoned without an acknowledge, and the core's
            registers keep their values. After the release the bridge takes the
@@ -319,19 +322,20 @@ row held in the other.
 The running sums hold, for each coarse column, the eight shot sums of up to 16
 samples (12 bits each, 96 bits in two words). Coarse-map bank k holds coarse
 columns 40 k to 40 k + 39 of every coarse row. Word ``4 yc + w`` holds columns
-``40 k + 10 w + p`` for p = 0 to 9 in bits 6 p + 5 to 6 p, and bits 63 to 60
-are zero.
+``40 k + 10 w + p`` for p = 0 to 9 in bits 6 p + 5 to 6 p. Pass one writes
+bits 63 to 60 as 0.
 
 6 Memory BIST
 =============
 
-One March C- engine (stm_mbist) serves each group of equal macros: one in
-each slice for its two buffers, one for the pyramid sums, one for the coarse
-rows and one for the coarse map. An engine writes and reads through the macros' BIST ports
-at 128 MHz. A start is taken from the TAP only while no pass runs, both
-inputs are held off and every pipeline is empty. Otherwise it is refused and
-MBIST_STATUS.REFUSED is set. Each engine reports done and fail, and the TAP
-reads them as MBIST_STATUS.
+One March C- engine (stm_mbist) serves each group of equal macros: one in each
+slice for its two buffers, one for the pyramid sums, one for the coarse rows
+and one for the coarse map. An engine writes and reads through the macros'
+BIST ports at 128 MHz. A start is taken from the TAP only while no pass runs
+and every pipeline is empty. The sources' TVALID does not matter, because both
+TREADYs are then low. Otherwise the start is refused and MBIST_STATUS.REFUSED
+is set. Each engine reports done and fail, and the TAP reads them as
+MBIST_STATUS.
 
 An engine runs the six March C- elements below over the N words of its
 macros, all macros of its group in parallel, one access per clk cycle, which
