@@ -267,6 +267,9 @@ module frydek_stm_tb;
   bit      reset_done;
   realtime reset_start;
   realtime reset_end;
+  bit      edge_log;
+  realtime clk_rises     [$];
+  realtime reg_clk_rises [$];
 
   typedef struct {
     int          stream;
@@ -1799,6 +1802,83 @@ module frydek_stm_tb;
       end
     endtask
 
+    // ---------------------------------------------------------------- release of rst_n
+    // The n-th rising edge of clk (or reg_clk) after time t
+    function realtime rise_after(bit of_clk, realtime t, int n);
+      int seen = 0;
+      if (of_clk) begin
+        foreach (clk_rises[i]) begin
+          if (clk_rises[i] > t) begin
+            seen++;
+            if (seen == n) begin
+              return clk_rises[i];
+            end
+          end
+        end
+      end else begin
+        foreach (reg_clk_rises[i]) begin
+          if (reg_clk_rises[i] > t) begin
+            seen++;
+            if (seen == n) begin
+              return reg_clk_rises[i];
+            end
+          end
+        end
+      end
+      return -1.0;
+    endfunction
+
+    // A read waits across rst_n and is acknowledged once both halves of the
+    // bridge are ready. Its acknowledge follows from the release: the core
+    // leaves reset on the second clk edge after rst_n rises (its two-stage
+    // synchronizer), the port half on the second reg_clk edge after that,
+    // and the handshake then takes its edges in order.
+    task release_acknowledge(realtime offset);
+      realtime     release_time;
+      realtime     core_out;
+      realtime     ready_level;
+      realtime     port_out;
+      realtime     request_level;
+      realtime     acknowledge_level;
+      realtime     expected;
+      logic [31:0] value;
+      bit          acked;
+      realtime     ack_time;
+
+      @(negedge reg_clk);
+      rst_n = 1'b0;
+      fork
+        begin
+          #20.0;
+          reg_access(1'b0, ADDRESS_ID, 32'h0, value, acked, ack_time);
+        end
+        begin
+          #(CORE_RESET_NS);
+          @(posedge clk);
+          #(offset);
+          clk_rises.delete();
+          reg_clk_rises.delete();
+          edge_log     = 1'b1;
+          rst_n        = 1'b1;
+          release_time = $realtime;
+        end
+      join
+      edge_log = 1'b0;
+
+      core_out          = rise_after(1'b1, release_time, 2);
+      ready_level       = rise_after(1'b1, core_out, 2);
+      port_out          = rise_after(1'b0, core_out, 2);
+      request_level     = rise_after(1'b0, port_out > ready_level ? port_out : ready_level, 3);
+      acknowledge_level = rise_after(1'b1, request_level, 4);
+      expected          = rise_after(1'b0, acknowledge_level, 3);
+      if (!acked || value !== BLOCK_ID) begin
+        fail($sformatf("read of ID waiting across rst_n: acknowledged %0d, data %h", acked, value));
+      end else if (expected < 0.0 || ack_time < expected - 0.01 || ack_time > expected + 0.01) begin
+        fail($sformatf("read waiting across rst_n released %0.2f ns after a clk edge: reg_ack at %0.2f ns after the release, expected %0.2f",
+                       offset, ack_time - release_time, expected - release_time));
+      end
+    endtask
+
     task test_resets();
       logic [31:0] value;
       logic [31:0] idcode;
@@ -1960,6 +2040,12 @@ module frydek_stm_tb;
       end
 
       // rst_n while clk is stopped
+      // release through the core's synchronizer, at 20 phases
+      note("resets: acknowledge after the release of rst_n");
+      for (int phase = 0; phase < 20; phase++) begin
+        release_acknowledge(0.37 + phase * 2.05);
+      end
+
       note("resets: rst_n with clk stopped");
       preload_map(1);
       start_pass(2, 4, 0);
@@ -2685,6 +2771,19 @@ module frydek_stm_tb;
   // ---------------------------------------------------------------- register port
   always @(posedge reg_ack) begin
     reg_ack_rise = $realtime;
+  end
+
+  // clock edges after a reset release
+  always @(posedge clk) begin
+    if (edge_log) begin
+      clk_rises.push_back($realtime);
+    end
+  end
+
+  always @(posedge reg_clk) begin
+    if (edge_log) begin
+      reg_clk_rises.push_back($realtime);
+    end
   end
 
   always @(negedge reg_clk) begin
