@@ -129,6 +129,14 @@ foreach bank $banks {
     [ord::dbu_to_microns [$box xMax]] $tier2_bottom] -max_density 30
 }
 
+# ---------------------------------------------------------------- tie cells
+# The register bridge's and the BIST status's registers take no reset, so
+# about 90 RESET_B pins are tied high. On one tie net the repair built a
+# buffer tree across the top whose far pins missed the slew limit, so
+# each load gets a tie cell of its own, placed beside it.
+repair_tie_fanout -separation 1.0 sg13g2_tiehi/L_HI
+repair_tie_fanout -separation 1.0 sg13g2_tielo/L_LO
+
 # ---------------------------------------------------------------- pins
 place_level_pins
 
