@@ -367,6 +367,39 @@ that decided something is linked in the last column.
      - 0
      - 1,435,800
      - release, full_6
+   * - release-4
+     - stm_slice
+     - 3
+     - signed off
+     - +0.459
+     - 0
+     - +0.128
+     - 694
+     - 0
+     - 1,648,890
+     - release, full_7
+   * - release-4
+     - frydek_stm
+     - 3
+     - failed electrical
+     - +0.209
+     - 0
+     - +0.119
+     - 467
+     - 0
+     - 1,456,800
+     - release, full_7
+   * - release-4b
+     - frydek_stm
+     - 3
+     - signed off
+     - +0.321
+     - 0
+     - +0.117
+     - 1,946
+     - 0
+     - 1,444,860
+     - release, full_7
 
 Hold is before the clock tree and is repaired after it, except in the
 signed-off rows of runs full-1 to full-5 and the release runs, whose slack is sign-off's (func

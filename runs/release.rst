@@ -46,6 +46,20 @@ folder, as a new user would start it. Every tool runs at four threads
        +0.152 ns), every own check passed but the clock check (skew
        0.956 ns, spread 0.657 ns), and the hand-off views were written:
        ``release: 9 passed, 1 failed`` (run full-6, section 5).
+   * - release-4
+     - 47206d9
+     - The slice signed off (SIGNOFF PASS, 29 checks), the slice of
+       release-2 to the byte. The top failed its whole sign-off only on
+       electrical: five pins over the slew limit on one tie net (run
+       full-7, section 4). The run was stopped after the top's sign-off.
+   * - release-4b
+     - a2b8b75
+     - The release's top steps in the clone of release-4, over its slice
+       and the slice's sign-off: the top signed off (SIGNOFF PASS, 30
+       checks, setup +0.321 ns, hold +0.117 ns), every own check passed
+       but the clock check (skew 0.936 ns, spread 0.689 ns), and the
+       hand-off views were written: ``release: 10 passed, 1 failed``
+       (run full-7, section 5).
 
 Commit b5c3e1d took the three rows out of the pending list, and commit
 a159e38 mended the combined IR solve's reading of the top's power.
