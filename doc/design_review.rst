@@ -490,6 +490,19 @@ or test that shows it, and the figures are those of that run.
      - flat clock check and flat timing of release-3b: top less slices
        0.016 ns (0.268 in release-2), spread 0.657 ns (0.962), skew 0.956
        ns (1.070), flat hold +0.100 ns (+0.014)
+   * - K12
+     - Once the registers without reset tied about 90 RESET_B pins high,
+       the repair buffered the one tie-high net across the top through a
+       chain of rebuffer cells, and sign-off found five pins of that net
+       over the 1 ns slew limit (1.292 ns at worst). The flow, which sees
+       no transition on a constant net, reported none.
+     - major
+     - The top's floorplan gives each tied pin a tie cell of its own. The
+       cells add to the global route's crowding (1,946 tracks over
+       capacity against 467), and detailed routing still ends without
+       markers.
+     - sign-off electrical of release-4 (5 pins over) and release-4b (19
+       of 19 items)
 
 6 Tests
 =======
@@ -506,6 +519,9 @@ The tests named above are listed below with their state after run full-1.
    * - workload, frame, tilted, backpressure, regs, tap, resets, markers
      - runs of the testbench tb/frydek_stm_tb.sv
      - pass on the RTL, and on the netlists in sign-off's gatesim
+   * - crossing_port_reset, crossing_core_reset, crossing_status
+     - runs of the testbench with CROSSING_FORCES (``make crossings``)
+     - pass on the RTL; each fails on the RTL before review C2's fix
    * - a_bist_enable_quiet, coarse-map fetch within six cycles
      - assertions in stm_sram_control and stm_coarse_fetch
      - held in every run of the bench
