@@ -15,6 +15,9 @@ import sys
 FLOP_CELL = "sg13g2_sdfrbpq_1"
 FLOP_CELLS = ("sg13g2_sdfrbpq_", "sg13g2_dfrbpq_", "sg13g2_dfrbp_", "sg13g2_sdfrbp_")
 OUTPUT_PINS = ("Q", "X", "Y")
+# Non-inverting cells with the one input A, which the walk back from a port
+# passes through: buffers and the hold repair's delay cells
+BUFFER_CELLS = ("sg13g2_buf_", "sg13g2_dlygate4sd")
 
 NAME = r"(?:\\\S+\s|[A-Za-z_][\w$]*)"
 INSTANCE = re.compile(r"^[ \t]*(\w+)[ \t]+(" + NAME + r")\s*\(", re.MULTILINE)
@@ -85,8 +88,8 @@ def drop_reset(text, port):
         cell, name, start, end = item
         if cell.startswith(FLOP_CELLS):
             break
-        if not cell.startswith("sg13g2_buf_"):
-            sys.exit("%s is driven through %s %s, not a buffer" % (port, cell, name))
+        if not cell.startswith(BUFFER_CELLS):
+            sys.exit("%s is driven through %s %s, not a buffer or delay cell" % (port, cell, name))
         net = pin_pattern("A").search(text[start:end]).group(1).strip()
     text, old = replace_pin(text, start, end, "RESET_B", "1'b1")
     print("reset of %s, behind %s, tied inactive, was %s" % (name, port, old))
