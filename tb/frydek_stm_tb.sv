@@ -296,6 +296,13 @@ module frydek_stm_tb;
   int          status_lags;
   int          status_straddles;
   int          status_copies;
+  realtime     status_skew_ns;
+  realtime     status_due;
+  realtime     status_bit_due [11];
+  realtime     status_load_time;
+  realtime     status_margin_least;
+  int          status_margins;
+  int          status_tck_rises;
   realtime     tck_planned_rise;
   bit          tck_planned_seen;
 `endif
@@ -798,10 +805,10 @@ module frydek_stm_tb;
       while (!(streams_done() && beats_remaining() == 0)) begin
         @(negedge clk);
         if (clk_cycle - start > limit) begin
-          fail($sformatf({"%s: pass %0d not complete after %0d cycles (left %0d/%0d, ",
-                          "right %0d/%0d, %0d output beats missing)"},
-                         what, which, limit, stream_taken[0], stream_total[0], stream_taken[1],
-                         stream_total[1], beats_remaining()));
+          fail({$sformatf("%s: pass %0d not complete after %0d cycles ", what, which, limit),
+                $sformatf("(left %0d/%0d, right %0d/%0d, %0d output beats missing)",
+                          stream_taken[0], stream_total[0], stream_taken[1], stream_total[1],
+                          beats_remaining())});
           return;
         end
       end
@@ -1226,9 +1233,10 @@ module frydek_stm_tb;
           end
           seen_new[yc][bank][w][half] = 1'b1;
         end else if (value !== stale || seen_new[yc][bank][w][half]) begin
-          fail($sformatf({"window read during pass one, coarse row %0d bank %0d word %0d ",
-                          "half %0d: %h, old %h, new %h, new seen before %0d"},
-                         yc, bank, w, half, value, stale, fresh, seen_new[yc][bank][w][half]));
+          fail({$sformatf("window read during pass one, coarse row %0d bank %0d word %0d ",
+                          yc, bank, w),
+                $sformatf("half %0d: %h, old %h, new %h, new seen before %0d", half, value,
+                          stale, fresh, seen_new[yc][bank][w][half])});
         end
         polls++;
         if (polls % 16 == 0) begin
@@ -2341,6 +2349,18 @@ module frydek_stm_tb;
     // ---------------------------------------------------------------- crossing_status
     // TAP's status input forced
     task status_skew_begin();
+      real skew;
+
+      // bit delay bound
+      status_skew_ns = clk_period_ns;
+      if ($value$plusargs("status_skew_ns=%f", skew)) begin
+        status_skew_ns = skew;
+      end
+      if (status_skew_ns < 0.5) begin
+        fail($sformatf("status_skew_ns=%0.3f is below the 0.5 ns that the delays need",
+                       status_skew_ns));
+      end
+
       foreach (status_held[i]) begin
         status_held[i] = 1'b0;
       end
@@ -2354,6 +2374,12 @@ module frydek_stm_tb;
       status_lags      = 0;
       status_straddles = 0;
       status_copies    = 0;
+      status_margins   = 0;
+      status_due       = $realtime;
+      status_load_time = $realtime;
+      foreach (status_bit_due[b]) begin
+        status_bit_due[b] = $realtime;
+      end
       force dut.u_tap.bist_status = status_arrived;
       status_skew_on   = 1'b1;
     endtask
@@ -2380,7 +2406,7 @@ module frydek_stm_tb;
           if (dut.u_tap.bist_status !== dut.u_regs.bist_status) begin
             status_lags++;
           end
-          #(clk_period_ns - 0.05);
+          #(status_skew_ns - 0.05);
           if (status_skew_on && change == status_changes && dut.u_tap.bist_status !== word) begin
             fail($sformatf("the TAP's status input %h never reached the core's word %h",
                            dut.u_tap.bist_status, word));
@@ -2390,18 +2416,21 @@ module frydek_stm_tb;
     endtask
 
     // Each changed bit reaches the TAP with its own delay, up to one clk
-    // period. When a TCK rising edge falls inside that period and two or
-    // more bits changed, half of them, rounded up, arrive before the edge
-    // and the others after it, in a random order.
+    // period or status_skew_ns. When the next TCK rising edge falls inside
+    // that bound and two or more bits changed, half of them, rounded up,
+    // arrive before the edge and the others after it, in a random order.
+    // A bit never overtakes its own earlier value, as on a wire.
     task status_changed(logic [10:0] word);
       int      changed [$];
       realtime delays [11];
       int      early;
       int      change = ++status_changes;
-      int      ahead  = 0;
-      int      behind = 0;
-      realtime most   = clk_period_ns - 0.1;
+      realtime most   = status_skew_ns - 0.1;
+      realtime first  = 1.0e9;
+      realtime last   = 0.0;
       realtime gap;
+      realtime rise;
+      realtime least;
       bit      split;
 
       // changed bits, shuffled
@@ -2417,8 +2446,8 @@ module frydek_stm_tb;
         changed[j] = swap;
       end
 
-      // next TCK rising edge
-      gap   = tck ? 1.0e9 : tck_next_rise - $realtime;
+      // next TCK rising edge, certain once TCK is low
+      gap   = tck_next_rise - $realtime;
       split = changed.size() >= 2 && gap > 0.3 && gap < most - 0.2;
       early = (changed.size() + 1) / 2;
 
@@ -2430,23 +2459,69 @@ module frydek_stm_tb;
           delays[i] = gap + 0.2 + (most - gap - 0.2) * data_fraction();
         end else begin
           delays[i] = 0.1 + (most - 0.1) * data_fraction();
-          if (delays[i] > gap - 0.1 && delays[i] < gap + 0.1) begin
-            delays[i] = gap > 0.2 ? gap - 0.1 : gap + 0.1;
-          end
         end
-        ahead  += int'(delays[i] < gap);
-        behind += int'(delays[i] > gap);
-      end
-      if (ahead > 0 && behind > 0) begin
-        status_straddles++;
+        least = status_bit_due[changed[i]] - $realtime + 0.001;
+        if (delays[i] < least) begin
+          delays[i] = least;
+        end
+
+        // clear of the nearest TCK rise, 50 ns apart when not held
+        rise = gap + 50.0 * $floor((delays[i] - gap) / 50.0 + 0.5);
+        if (delays[i] > rise - 0.1 && delays[i] < rise + 0.1) begin
+          delays[i] = rise > 0.2 && rise - 0.1 > least ? rise - 0.1 : rise + 0.1;
+        end
       end
 
       // arrivals
       foreach (changed[i]) begin
         status_arrive(changed[i], word[changed[i]], delays[i]);
+        status_bit_due[changed[i]] = $realtime + delays[i];
+        first = delays[i] < first ? delays[i] : first;
+        last  = delays[i] > last ? delays[i] : last;
       end
+      if ($realtime + last > status_due) begin
+        status_due = $realtime + last;
+      end
+      status_count_straddle(first, last);
       status_last = word;
       status_follow(change, word);
+    endtask
+
+    // TCK rising edge between the first and last arrival
+    task status_count_straddle(realtime first, realtime last);
+      fork
+        begin
+          int rises;
+          #(first);
+          rises = status_tck_rises;
+          #(last - first);
+          if (status_tck_rises != rises) begin
+            status_straddles++;
+          end
+        end
+      join_none
+    endtask
+
+    // The margin of a load runs from the last arrival since the previous
+    // load. A negative margin or an input that differs from the core's word
+    // means that status_seen copied a word still on its way.
+    task status_loaded();
+      realtime margin = $realtime - status_due;
+
+      if (status_due > status_load_time) begin
+        if (status_margins == 0 || margin < status_margin_least) begin
+          status_margin_least = margin;
+        end
+        status_margins++;
+        if (margin < 0.0 || dut.u_tap.bist_status !== dut.u_regs.bist_status) begin
+          fail($sformatf("status_seen loaded %h while the core held %h, margin %0.3f ns",
+                         dut.u_tap.bist_status, dut.u_regs.bist_status, margin));
+        end
+      end else if (dut.u_tap.bist_status !== dut.u_regs.bist_status) begin
+        fail($sformatf("status_seen loaded %h while the core held %h, with no change pending",
+                       dut.u_tap.bist_status, dut.u_regs.bist_status));
+      end
+      status_load_time = $realtime;
     endtask
 
     task status_check(logic [10:0] word, string where);
@@ -2632,11 +2707,16 @@ module frydek_stm_tb;
       if (status_copies == 0) begin
         fail("status_seen never changed");
       end
+      if (status_margins == 0) begin
+        fail("status_seen never loaded after a change of the core's word");
+      end
       note({$sformatf("%0d changes of the core's status word, %0d seen late at the TAP, ",
                       status_changes, status_lags),
             $sformatf("%0d with a TCK rising edge between their bits' arrivals, ",
                       status_straddles),
-            $sformatf("%0d words at status_seen", status_copies)});
+            $sformatf("%0d words at status_seen, ", status_copies),
+            $sformatf("bits up to %0.3f ns late, smallest margin %0.3f ns over %0d loads",
+                      status_skew_ns, status_margin_least, status_margins)});
     endtask
 `endif
 
@@ -2814,9 +2894,22 @@ module frydek_stm_tb;
     end
   end
 
+  // Every load of status_seen is seen here before the edge takes effect
+  always @(posedge tck) begin
+    status_tck_rises++;
+    if (status_skew_on && trst_n === 1'b1 && dut.u_tap.status_prime == 2'd3
+        && dut.u_tap.status_asked && dut.u_tap.status_given_seen == dut.u_tap.status_want) begin
+      bench.status_loaded();
+    end
+  end
+
   always @(dut.u_tap.status_seen) begin
     if (status_skew_on) begin
       status_copies++;
+      if (trst_n === 1'b1 && $realtime != status_load_time) begin
+        bench.fail($sformatf("status_seen changed to %h at no load that the bench saw",
+                             dut.u_tap.status_seen));
+      end
       bench.status_check(dut.u_tap.status_seen, "status_seen");
     end
   end
