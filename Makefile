@@ -72,8 +72,8 @@ early-top: $(TOP_OUT)/5_place.odb
 
 # ---------------------------------------------------------------- continuous integration
 CI_STEPS := signoff-lock signoff-bench-top signoff-bench-slice signoff-mutants-top \
-            signoff-mutants-slice xprop crossings slice-synth top-synth slice-check slice-check-faults \
-            early-slice top-check top-check-faults early-top slice-check-route top-check-route \
+            signoff-mutants-slice xprop crossings crossings-fault slice-synth top-synth \
+            slice-check slice-check-faults early-slice top-check top-check-faults early-top slice-check-route top-check-route \
             equiv-slice equiv-top netsim netsim-faults signoff-power-slice signoff-power-top \
             ci-combined-ir ci-combined-ir-fault
 
