@@ -311,8 +311,9 @@ them.
        requested or the word read (interface 3).
      - crossing_port_reset, crossing_core_reset, crossing_status (``make
        crossings``: each reset's qualifier one clock edge late, the status
-       bits skewed by up to one clk period), resets, tap, sign-off
-       crossings
+       bits skewed by up to one clk period, the handshake's margin
+       measured at every copy), crossings-fault (the bits 200 ns late
+       must fail), resets, tap, sign-off crossings
 
 5 Findings of the closing runs
 ==============================
@@ -521,7 +522,8 @@ The tests named above are listed below with their state after run full-1.
      - pass on the RTL, and on the netlists in sign-off's gatesim
    * - crossing_port_reset, crossing_core_reset, crossing_status
      - runs of the testbench with CROSSING_FORCES (``make crossings``)
-     - pass on the RTL; each fails on the RTL before review C2's fix
+     - pass on the RTL; each fails on the RTL before review C2's fix, and
+       crossing_status fails with the status bits 150 or 200 ns late
    * - a_bist_enable_quiet, coarse-map fetch within six cycles
      - assertions in stm_sram_control and stm_coarse_fetch
      - held in every run of the bench
