@@ -60,6 +60,13 @@ proc round_better {faults best} {
   expr {$setup > $best_setup}
 }
 
+proc round_acceptable {faults best} {
+  lassign $faults setup hold slews loads fanouts
+  lassign $best best_setup best_hold best_slews best_loads best_fanouts
+  expr {$setup >= 0 && $hold >= 0
+        && $slews + $loads + $fanouts <= $best_slews + $best_loads + $best_fanouts}
+}
+
 proc needs_repair {faults} {
   global hold_margin setup_margin
   lassign $faults setup hold slews loads fanouts
@@ -141,11 +148,12 @@ proc upsize_late_clock_buffers {} {
 
 # ---------------------------------------------------------------- routed clock alignment
 # The tree stage balanced the top's flops against the slices' mean flop
-# arrival and set each SRAM's lead on estimated wires. Routing makes the
-# top's own tree later than the slices' pins, so on the extracted layout
-# each slice's clock pin gets more pads until its flops' mean meets the
-# top's, and a macro's clock gate whose lead grew past the setting gets a
-# pad in front of it, as at the tree stage.
+# arrival and set each SRAM's lead on estimated wires. Routing and the
+# repair rounds move the top's own tree against the slices' pins, so every
+# round measures the extracted layout again: each slice's flops are brought
+# to slice_clock_offset from the top's flop mean, and each SRAM's clock
+# pin into its lead range, by pads in front of the slice's clock pin or the
+# SRAM's clock gate, or by taking such pads out.
 proc top_flop_mean {} {
   set arrivals {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -157,51 +165,82 @@ proc top_flop_mean {} {
   expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
 }
 
-# Pads in front of one pin while each brings its miss nearer to zero
-proc pad_toward {iterm cell name miss_script limit} {
-  set pads 0
-  while {$pads < $limit} {
-    set miss [uplevel #0 [list apply $miss_script $iterm]]
-    if {abs($miss) < 0.03 || $miss > 0} break
-    pad_pin $iterm $cell $name
-    set padded [uplevel #0 [list apply $miss_script $iterm]]
-    if {abs($padded) >= abs($miss)} {
-      unpad_pin $iterm
-      break
-    }
-    incr pads
+# A pad that an earlier round inserted is known to the repair commands, so
+# it leaves through them and not by a plain delete.
+proc remove_pad {iterm} {
+  set pad [[net_driver [$iterm getNet]] getInst]
+  set pad_name [$pad getName]
+  remove_buffers $pad_name
+  if {[[[net_driver [$iterm getNet]] getInst] getName] eq $pad_name} {
+    error "pad $pad_name in front of [pin_name $iterm] was not removed"
   }
-  return $pads
+}
+
+# Pads in front of one pin, or pads of that name taken out, while each
+# step brings the miss nearer to zero
+proc trim_toward {iterm cell name miss_script limit} {
+  set steps 0
+  while {abs($steps) < $limit} {
+    set miss [uplevel #0 [list apply $miss_script $iterm]]
+    if {abs($miss) < 0.03} break
+    if {$miss < 0} {
+      pad_pin $iterm $cell $name
+      set trimmed [uplevel #0 [list apply $miss_script $iterm]]
+      if {abs($trimmed) >= abs($miss)} {
+        remove_pad $iterm
+        break
+      }
+      incr steps
+    } else {
+      set driver [[net_driver [$iterm getNet]] getInst]
+      if {![regexp "^${name}\\d+\$" [$driver getName]]} break
+      set master [[$driver getMaster] getName]
+      remove_pad $iterm
+      set trimmed [uplevel #0 [list apply $miss_script $iterm]]
+      if {abs($trimmed) >= abs($miss)} {
+        pad_pin $iterm $master $name
+        break
+      }
+      incr steps -1
+    }
+  }
+  return $steps
 }
 
 proc align_routed_clocks {} {
-  global level slice_names slice_flop_latency slice_clock_bias slice_clock_pad macro_clock_pad macro_clock_lead \
-    sram_masters routed_flop_mean
+  global level slice_names slice_flop_latency slice_clock_bias slice_clock_offset slice_clock_pad \
+    macro_clock_pad macro_clock_lead_range sram_masters routed_flop_mean
   if {$level ne "frydek_stm"} {
     return 0
   }
   set block [ord::get_db_block]
   set routed_flop_mean [top_flop_mean]
+  set ::routed_macro_lead [expr {([lindex $macro_clock_lead_range 0] + [lindex $macro_clock_lead_range 1]) / 2}]
   set count 0
   foreach name $slice_names {
     set pin [[$block findInst $name] findITerm clk]
-    set pads [pad_toward $pin $slice_clock_pad slice_clock_pad \
+    set steps [trim_toward $pin $slice_clock_pad slice_clock_pad \
       {{iterm} { expr {[rise_arrival [pin_name $iterm]] + $::slice_flop_latency + $::slice_clock_bias
-                      - $::routed_flop_mean} }} 12]
-    incr count $pads
-    puts [format "routed clocks: %s flops %.3f ns from the top's mean, %d more pads" $name \
-      [expr {[rise_arrival [pin_name $pin]] + $slice_flop_latency + $slice_clock_bias - $routed_flop_mean}] $pads]
+                      - $::routed_flop_mean - $::slice_clock_offset} }} 12]
+    incr count [expr {abs($steps)}]
+    puts [format "routed clocks: %s flops %.3f ns from the top's mean, %+d pads" $name \
+      [expr {[rise_arrival [pin_name $pin]] + $slice_flop_latency + $slice_clock_bias - $routed_flop_mean}] $steps]
   }
+  set macros {}
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ni $sram_masters} continue
+    if {[[$inst getMaster] getName] in $sram_masters} {
+      lappend macros $inst
+    }
+  }
+  foreach inst $macros {
     set macro_pin [$inst findITerm A_CLK]
     set gate_pin [[[net_driver [$macro_pin getNet]] getInst] findITerm CLK]
     set ::routed_macro_pin $macro_pin
-    set pads [pad_toward $gate_pin $macro_clock_pad macro_clock_pad \
-      {{iterm} { expr {[rise_arrival [pin_name $::routed_macro_pin]] - $::routed_flop_mean + $::macro_clock_lead + 0.05} }} 4]
-    incr count $pads
-    puts [format "routed clocks: %s leads the top's flops by %.3f ns, %d more pads" [$inst getName] \
-      [expr {$routed_flop_mean - [rise_arrival [pin_name $macro_pin]]}] $pads]
+    set steps [trim_toward $gate_pin $macro_clock_pad macro_clock_pad \
+      {{iterm} { expr {[rise_arrival [pin_name $::routed_macro_pin]] - $::routed_flop_mean + $::routed_macro_lead} }} 4]
+    incr count [expr {abs($steps)}]
+    puts [format "routed clocks: %s leads the top's flops by %.3f ns, %+d pads" [$inst getName] \
+      [expr {$routed_flop_mean - [rise_arrival [pin_name $macro_pin]]}] $steps]
   }
   return $count
 }
@@ -224,9 +263,7 @@ while {($clock_fixes > 0 || [needs_repair $faults]) && $rounds < $eco_rounds} {
   set clock_fixes 0
   remove_fillers
   global_route -start_incremental
-  if {$rounds == 1} {
-    incr clock_fixes [align_routed_clocks]
-  }
+  incr clock_fixes [align_routed_clocks]
   func_mode 1
   if {![info exists eco_setup_rounds] || $rounds <= $eco_setup_rounds} {
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin
@@ -275,7 +312,9 @@ while {($clock_fixes > 0 || [needs_repair $faults]) && $rounds < $eco_rounds} {
 
   # Rerouting can undo a round's gains where the wires are crowded. The
   # best layout so far is kept, and the rounds stop at one that is worse.
-  if {![round_better $faults $best]} {
+  # A round that moved clock pins is kept while it misses no setup or hold
+  # and adds no limit fault, since it trades slack for the clock's balance.
+  if {![round_better $faults $best] && !($clock_fixes > 0 && [round_acceptable $faults $best])} {
     puts "eco round $rounds is no better than round $best_round, which is kept"
     break
   }

@@ -109,6 +109,14 @@ set slice_clock_pad   sg13g2_buf_8
 # latency and the top's extracted pin arrival add up to.
 set slice_clock_bias  0.08
 
+# The ECO brings each slice's flops this far ahead of the top's mean and
+# each SRAM's clock pin into this lead range, on the extracted layout. The
+# top's macros lead the flops by most, and the slices' flops end up to 0.41
+# ns after their own mean, so both move toward the middle to keep the skew
+# over every flop and macro pin inside 0.8 ns.
+set slice_clock_offset     -0.14
+set macro_clock_lead_range {0.39 0.45}
+
 set hold_margin      0.1
 
 # ---------------------------------------------------------------- routing
