@@ -288,12 +288,14 @@ close while they are idle.
 Insertion delay from the clk port is at most 5.1 ns to every flop and macro
 clock pin at the slow corner, and skew at most 0.8 ns. The budget is 2.6 ns
 from the port to the slice clock pins, through a tree that is equal to all
-four, and 2.2 ns inside the slice. The top's flops are balanced to the mean
-arrival at the slices' flops, and all flops lie within 0.25 ns of each other.
-The macros' clock pins are clocked about 0.5 ns ahead of the flops, inside the
-0.8 ns of skew. This gives the 6.5 ns macro read 0.5 ns more, and lowers the
-hold requirement of the macro inputs (0.85 ns at the slow corner) to about the
-launching flop's own clock-to-output delay.
+four, and 2.2 ns inside the slice. All flops should lie within 0.25 ns of
+each other. The top's macro clock pins lead the mean arrival at the top's
+flops by 0.39 to 0.45 ns, inside the 0.8 ns of skew. This gives the 6.5 ns
+macro read at least 0.39 ns more, and lowers the hold requirement of the macro
+inputs (0.85 ns at the slow corner) by as much. Because a slice's flops end
+up to 0.41 ns after their own mean and the top's flops about 0.31 ns after
+theirs, the slices' flops are clocked 0.14 ns ahead of the top's flops in the
+mean, which keeps the latest flop within 0.8 ns of the earliest macro pin.
 
 5 Memories
 ==========
@@ -638,15 +640,15 @@ slice clock pin to flops and macros      2.2
 margin                                   0.3
 limit on skew                            0.8
 spread of all flops                      0.25
-lead of the macro clock pins             about 0.5
+lead of the top's macro clock pins       0.39 to 0.45
+slices' flops ahead of the top's, mean   0.14
 ======================================== ===========
 
-The spread of the flops and the lead of the macros together take 0.75 ns of
-the 0.8 ns skew. A macro read launched 0.5 ns early has 7.8125 + 0.5 - 6.5 =
-1.81 ns left for the wire to the read-data flop, its setup time and the clock
-uncertainty. The hold requirement of 0.85 ns on the macro inputs falls by the
-same 0.5 ns to about 0.35 ns, close to the clock-to-output delay of the
-launching flop.
+The spread of the flops and the lead of the macros together take at most
+0.7 ns of the 0.8 ns skew. A macro read launched 0.39 ns early has
+7.8125 + 0.39 - 6.5 = 1.70 ns left for the wire to the read-data flop, its
+setup time and the clock uncertainty. The hold requirement of 0.85 ns on the
+macro inputs falls by the same lead to about 0.46 ns or less.
 
 10.3 IR drop
 ------------
