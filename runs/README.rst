@@ -400,6 +400,39 @@ that decided something is linked in the last column.
      - 0
      - 1,444,860
      - release, full_7
+   * - full-8
+     - frydek_stm
+     - 3
+     - ECO (clock trim trial)
+     - +0.249
+     - 0
+     - +0.124
+     - 1,946
+     - 0
+     - -
+     - full_8
+   * - release-5
+     - stm_slice
+     - 3
+     - signed off
+     - +0.459
+     - 0
+     - +0.128
+     - 694
+     - 0
+     - 1,648,890
+     - release, full_8
+   * - release-5
+     - frydek_stm
+     - 3
+     - signed off
+     - +0.339
+     - 0
+     - +0.118
+     - 1,946
+     - 0
+     - 1,448,710
+     - release, full_8
 
 Hold is before the clock tree and is repaired after it, except in the
 signed-off rows of runs full-1 to full-5 and the release runs, whose slack is sign-off's (func

@@ -196,8 +196,9 @@ without markers. The flat hold margin at the fast corner fell to +0.004
 ns, on the input port s_axis_right_tdata[10] into its port register, which
 the top's sign-off, with the port budget's zero minimum input delay, reads
 at a hold slack of +0.117 ns over the whole top. The map of the tree's
-arrivals is runs/pictures/clock_tree_full_7.png, and the final picture of
-the top runs/pictures/frydek_stm_final.png.
+arrivals is runs/pictures/clock_tree_full_7.png. The final picture of the
+top, runs/pictures/frydek_stm_final.png, now shows the top of release-5
+(run full-8), which differs only by the ECO's clock pads.
 
 A partial sign-off of the first build in a scratch build passed crossings
 (10 of 10 items, with the narrowed entries), structure, equiv, rtl,

@@ -60,6 +60,14 @@ folder, as a new user would start it. Every tool runs at four threads
        but the clock check (skew 0.936 ns, spread 0.689 ns), and the
        hand-off views were written: ``release: 10 passed, 1 failed``
        (run full-7, section 5).
+   * - release-5
+     - c3292aa
+     - Both levels signed off (SIGNOFF PASS), the slice with 29 checks,
+       the slice of release-2 to the byte, and the top with 30 checks
+       (setup +0.339 ns, hold +0.118 ns). Every own check passed but the
+       clock check, which now fails only on the flop spread (0.670 ns;
+       skew 0.731 ns and insertion 4.239 ns met): ``release: 10 passed,
+       1 failed`` (run full-8, section 5).
 
 Commit b5c3e1d took the three rows out of the pending list, and commit
 a159e38 mended the combined IR solve's reading of the top's power.
@@ -75,7 +83,9 @@ Time of release-1, from its logs: slice layout 23 minutes (its ECO 18),
 the slice's whole sign-off 64 minutes beside the top's layout (about
 6 minutes), the top's whole sign-off 44 minutes, the own checks and the
 hand-off 4 minutes: 2 hours 16 minutes in all. Release-2 took 1 hour 53
-minutes (slice layout 18, slice sign-off 51, top sign-off 39, the rest 5).
+minutes (slice layout 18, slice sign-off 51, top sign-off 39, the rest 5),
+and release-5 2 hours 8 minutes (slice layout 24, slice sign-off 58, top
+sign-off 43, the rest 4).
 
 The only change in the clone after each run is ``runs/signoff.csv``,
 which the sign-off runs renew with ``--record``; the hand-off's MANIFEST

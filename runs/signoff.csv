@@ -12,20 +12,20 @@ frydek_stm,bench_power_end_ns,485297
 frydek_stm,bench_power_start_ns,85244.5
 frydek_stm,bench_row_cycles,1707
 frydek_stm,bench_tilted_row_cycles,1707
-frydek_stm,cell_area_um2,1.44486e+06
+frydek_stm,cell_area_um2,1.44871e+06
 frydek_stm,core_area_um2,1.45643e+07
 frydek_stm,die_area_um2,1.47516e+07
 frydek_stm,excepted_endpoints,232
 frydek_stm,exceptions,6
-frydek_stm,hold_slack_ns,0.116875
+frydek_stm,hold_slack_ns,0.117828
 frydek_stm,max_delays_ns,7.8125
 frydek_stm,period_ns,7.8125
-frydek_stm,power_mw,368.226
-frydek_stm,setup_slack_ns,0.321126
+frydek_stm,power_mw,368.216
+frydek_stm,setup_slack_ns,0.338911
 frydek_stm,synth_cells,63845
 frydek_stm,throughput_ratio,1.0002
 frydek_stm,timed_endpoints,70680
-frydek_stm,wire_length_um,8.01006e+06
+frydek_stm,wire_length_um,8.01474e+06
 stm_slice,bench_fill_duty0,0.175
 stm_slice,bench_fill_duty1,0.247
 stm_slice,bench_fill_duty2,0.25
