@@ -504,6 +504,21 @@ or test that shows it, and the figures are those of that run.
        markers.
      - sign-off electrical of release-4 (5 pins over) and release-4b (19
        of 19 items)
+   * - K13
+     - The skew over flops and macro pins missed 0.8 ns (0.936 ns in
+       release-4b): the latest sinks are slice flops, which end 0.41 ns
+       after their slice's mean, and the earliest are top SRAM clock
+       pins, which led the top's flops by up to 0.544 ns. The ECO aligned
+       both once, on arrivals that its first round's rerouting then moved
+       by up to 0.11 ns, and could only add pads.
+     - major
+     - Every ECO round of the top measures the extracted layout again and
+       pads or unpads each slice's clock pin to 0.14 ns ahead of the top's
+       flop mean and each SRAM's clock gate to a lead of 0.39 to 0.45 ns,
+       on the flow's derated timing (specification 10.2). The flops still
+       spread over about 0.67 ns against the plan's 0.25 ns.
+     - flat clock check of release-5: skew 0.731 ns, insertion 4.239 ns
+       (run full-8)
 
 6 Tests
 =======
