@@ -245,7 +245,9 @@ there starts a run if the core is idle, and is refused otherwise. For three
 clk cycles after rst_n the edge detector only loads the level, so a START
 that stayed at 1 across rst_n starts nothing. MBIST_STATUS crosses into tck
 as one word under a request and acknowledge handshake, so every capture is a
-word that the core held, at most 8 tck and 4 clk cycles old.
+word that the core held, at most 8 tck and 4 clk cycles old. While rst_n is
+low a capture gives the last word handed across before rst_n, and from 8 tck
+and 4 clk cycles after rst_n ends it gives 0.
 
 MBIST_STATUS holds these bits.
 
@@ -265,8 +267,8 @@ An accepted start clears DONE, REFUSED, PASS and FAIL and sets BUSY, and the
 end of the run clears BUSY, sets DONE, and sets PASS if no engine failed. A
 refused start sets REFUSED and changes nothing else, so DONE and PASS of the
 last run stay, and the end of a run keeps REFUSED. A FAIL bit is set during
-the run, when its engine's compare fails. rst_n clears every bit and stops a
-run in progress. trst_n clears none, and a run goes on across it.
+the run, when its engine's compare fails. rst_n clears every bit in the core
+and stops a run in progress. trst_n clears none, and a run goes on across it.
 
 5 Shared resources
 ==================
