@@ -505,6 +505,12 @@ It reaches east and west to the nearby straps of its net. Straps of the other
 net are cut around the plate, and their ends stay joined through the Metal5
 straps that they cross.
 
+The plate is exactly as high as the array, 30 um. The kit requires slits in
+TopMetal1 that is wider than 30 um in both directions (rule Slt.c.TM1), and
+no slit can stand under the array, which fills its site with TopVia2. The
+chip's array therefore keeps the kit's TopMetal1 enclosure of TopVia2
+(0.5 um, rule TV2.c) inside the 60 x 30 um site.
+
 No TopMetal1 bus runs along the centreline. A bus of one net would cut
 every strap of the other net, whose current would then cross the cut on the
 slices' Metal4: with a VSS bus south of the arrays, the VDD current of the

@@ -42,6 +42,11 @@ pdngen
 # array. The other net's straps are cut around the plate and stay joined
 # through the Metal5 straps that each end crosses.
 #
+# The plate is exactly as high as the array's site, 30 um, and reaches
+# plate_margin beyond it on east and west only. TopMetal1 that is wider
+# than 30 um both ways needs slits (kit rule Slt.c.TM1), and no slit can
+# stand inside the site, which the array fills.
+#
 # No bus runs along the tap line. A TopMetal1 bus of one net cuts every
 # strap of the other, whose current must then cross it on the slices'
 # Metal4. With a VSS bus south of the arrays, all VDD current for the
@@ -105,8 +110,8 @@ for {set k 0} {$k < $tap_count} {incr k} {
       set x2 [expr {max($x2, [$strap xMax] / double($dbu))}]
     }
   }
-  set y1 [expr {$centre_y - $tap_height / 2.0 - $plate_margin}]
-  set y2 [expr {$centre_y + $tap_height / 2.0 + $plate_margin}]
+  set y1 [expr {$centre_y - $tap_height / 2.0}]
+  set y2 [expr {$centre_y + $tap_height / 2.0}]
 
   set cut_x1 [ord::microns_to_dbu [expr {$x1 - $plate_spacing}]]
   set cut_x2 [ord::microns_to_dbu [expr {$x2 + $plate_spacing}]]
