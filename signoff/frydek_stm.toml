@@ -42,14 +42,6 @@ lib  = { slow = "$build/stm_slice/final/stm_slice_slow.lib", typical = "$build/s
 report = "$build/signoff/stm_slice/report.json"
 
 # ----------------------------------------------------------------------------
-# Decks
-# ----------------------------------------------------------------------------
-# The kit's extra rules run on one core and took over 40 minutes on the
-# slice alone. Sign-off leaves them out above 10,000 cells, as at a release.
-[decks]
-extra_rules = false
-
-# ----------------------------------------------------------------------------
 # Layout additions and allowances
 # ----------------------------------------------------------------------------
 [[inserted]]
