@@ -433,6 +433,28 @@ that decided something is linked in the last column.
      - 0
      - 1,448,710
      - release, full_8
+   * - release-6
+     - stm_slice
+     - 3
+     - signed off
+     - +0.459
+     - 0
+     - +0.128
+     - 694
+     - 0
+     - 1,648,894
+     - release, full_9
+   * - release-6
+     - frydek_stm
+     - 3
+     - signed off
+     - +0.339
+     - 0
+     - +0.118
+     - 1,946
+     - 0
+     - 1,448,709
+     - release, full_9
 
 Hold is before the clock tree and is repaired after it, except in the
 signed-off rows of runs full-1 to full-5 and the release runs, whose slack is sign-off's (func

@@ -68,6 +68,15 @@ folder, as a new user would start it. Every tool runs at four threads
        clock check, which now fails only on the flop spread (0.670 ns;
        skew 0.731 ns and insertion 4.239 ns met): ``release: 10 passed,
        1 failed`` (run full-8, section 5).
+   * - release-6
+     - a78a146
+     - Both levels signed off (SIGNOFF PASS), the slice with 29 checks,
+       the slice of release-2 to the byte, and the top with 30 checks,
+       its drc now with the kit's extra rules, over TopMetal1 landing
+       plates as high as the via array sites (setup +0.339 ns, hold
+       +0.118 ns). Every own check passed but the clock check, on the
+       flop spread alone as in release-5: ``release: 10 passed, 1
+       failed`` (run full-9).
 
 Commit b5c3e1d took the three rows out of the pending list, and commit
 a159e38 mended the combined IR solve's reading of the top's power.
@@ -84,8 +93,11 @@ the slice's whole sign-off 64 minutes beside the top's layout (about
 6 minutes), the top's whole sign-off 44 minutes, the own checks and the
 hand-off 4 minutes: 2 hours 16 minutes in all. Release-2 took 1 hour 53
 minutes (slice layout 18, slice sign-off 51, top sign-off 39, the rest 5),
-and release-5 2 hours 8 minutes (slice layout 24, slice sign-off 58, top
-sign-off 43, the rest 4).
+release-5 2 hours 8 minutes (slice layout 24, slice sign-off 58, top
+sign-off 43, the rest 4), and release-6 3 hours 31 minutes (slice layout
+26, slice sign-off 73 beside the top's layout and beside another run of
+the top's drc, top sign-off 108 with the kit's extra rules, whose drc
+ran 6,465 s beside the other checks, the rest 4).
 
 The only change in the clone after each run is ``runs/signoff.csv``,
 which the sign-off runs renew with ``--record``; the hand-off's MANIFEST
@@ -200,7 +212,8 @@ Sign-off, both runs (the layouts are the same):
      - 4.47
    * - DRC violations; LVS
      - 0 with the kit's extra rules; clean
-     - 0 (the kit's extra rules are not run above 10,000 cells); clean
+     - 0 (the top's configuration then left the kit's extra rules out);
+       clean
    * - router violations; wire length (m)
      - 0; 5.76
      - 0; 7.80
