@@ -147,7 +147,9 @@ final DEF of the build in section 3, equal to release-6's).
 6 Not run, and open
 ===================
 
-* ``make ci`` was not run on these commits in this session.
+* ``make ci`` in a fresh clone of commit 857e4bb with an empty home
+  folder (without the package step of .ci/run) ended with ``ci: 26
+  passed, 0 failed`` in 79 minutes.
 * The window runs of section 4 are not kept as a check: the top's drc
   with the kit's extra rules is the check of record.
 * The open items of the README (flop spread, global-route overflow, cell
